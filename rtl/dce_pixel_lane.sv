@@ -1,0 +1,250 @@
+// Computes one pixel of the joint bilateral diffusion per cycle from the center and its four
+// neighbors. Each neighbor is weighted by the range table entry of its color distance times its
+// confidence, and is dropped when its depth is too far from a valid center. dce_normalizer divides
+// the weighted depth offsets by the weight sum and adds the result to the base depth, and the pixel
+// leaves exactly 12 cycles after its inputs with the center's guide and the new confidence.
+module dce_pixel_lane (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         table_load,
+  input  logic [255:0] table_in,
+  input  logic [7:0]   ratio_in,
+  input  logic [3:0]   shift_in,
+  input  logic         valid_in,
+  input  logic [61:0]  center_in,
+  input  logic [61:0]  left_in,
+  input  logic [61:0]  right_in,
+  input  logic [61:0]  up_in,
+  input  logic [61:0]  down_in,
+  output logic         valid_out,
+  output logic [61:0]  pixel_out
+);
+
+  localparam int TAPS = 4;
+
+  // configuration copies
+  // The ratio is held twice, one copy per half of the threshold product, and the shift once per
+  // tap, to keep every register under 24 loads. A table bit feeds only one lookup per tap, so
+  // the table is held once.
+  logic [255:0]     range_table;
+  logic [7:0]       ratio_low;
+  logic [7:0]       ratio_high;
+  logic [3:0]       shift [TAPS];
+
+  always_ff @(posedge clk) begin
+    if (table_load) begin
+      range_table <= table_in;
+      ratio_low   <= ratio_in;
+      ratio_high  <= ratio_in;
+      for (int tap = 0; tap < TAPS; tap++)
+        shift[tap] <= shift_in;
+    end
+  end
+
+  // valid
+  logic [12:1] valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid <= '0;
+    else
+      valid <= {valid[11:1], valid_in};
+  end
+
+  assign valid_out = valid[12];
+
+  // stage 1: input registers and center pipeline
+  // The center depth is held once per tap for the depth differences and once for the threshold.
+  logic [29:0] guide [1:12];
+  logic [11:0] center_confidence [1:5];
+  logic [19:0] center_depth [1:5];
+  logic [19:0] tap_center_depth_1 [TAPS];
+  logic [61:0] neighbor_1 [TAPS];
+
+  always_ff @(posedge clk) begin
+    guide[1]             <= center_in[29:0];
+    center_depth[1]      <= center_in[49:30];
+    center_confidence[1] <= center_in[61:50];
+    for (int tap = 0; tap < TAPS; tap++)
+      tap_center_depth_1[tap] <= center_in[49:30];
+    neighbor_1[0] <= left_in;
+    neighbor_1[1] <= right_in;
+    neighbor_1[2] <= up_in;
+    neighbor_1[3] <= down_in;
+
+    for (int stage = 2; stage <= 12; stage++)
+      guide[stage] <= guide[stage-1];
+    for (int stage = 2; stage <= 5; stage++) begin
+      center_depth[stage]      <= center_depth[stage-1];
+      center_confidence[stage] <= center_confidence[stage-1];
+    end
+  end
+
+  // stage 2: color distance, depth difference, threshold
+  logic        hole;
+  logic [27:0] threshold_product;
+  logic [11:0] distance [TAPS];
+  logic [20:0] difference [TAPS];
+
+  always_comb begin
+    hole = center_confidence[1] == '0;
+    threshold_product = (28'(center_depth[1][19:10]) * ratio_high) << 10;
+    threshold_product = threshold_product + 28'(center_depth[1][9:0]) * ratio_low;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      distance[tap] = 12'(absolute_difference(neighbor_1[tap][9:0], guide[1][9:0]))
+                    + 12'(absolute_difference(neighbor_1[tap][19:10], guide[1][19:10]))
+                    + 12'(absolute_difference(neighbor_1[tap][29:20], guide[1][29:20]));
+      difference[tap] = {1'b0, neighbor_1[tap][49:30]}
+                      - {1'b0, hole ? 20'd0 : tap_center_depth_1[tap]};
+    end
+  end
+
+  logic              hole_2;
+  logic [19:0]       threshold_2 [TAPS];
+  logic [11:0]       distance_2 [TAPS];
+  logic signed [20:0] difference_2 [TAPS];
+  logic [11:0]       confidence_2 [TAPS];
+
+  always_ff @(posedge clk) begin
+    hole_2 <= hole;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      threshold_2[tap]  <= threshold_product[27:8];
+      distance_2[tap]   <= distance[tap];
+      difference_2[tap] <= difference[tap];
+      confidence_2[tap] <= neighbor_1[tap][61:50];
+    end
+  end
+
+  // stage 3: range lookup and depth test
+  logic [11:0] scaled [TAPS];
+  logic [4:0]  range_index [TAPS];
+  logic        rejected [TAPS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      scaled[tap] = distance_2[tap] >> shift[tap];
+      range_index[tap] = (scaled[tap][11:5] != '0) ? 5'd31 : scaled[tap][4:0];
+      rejected[tap] = !hole_2
+                    && (above_threshold(difference_2[tap], threshold_2[tap])
+                        || below_threshold(difference_2[tap], threshold_2[tap]));
+    end
+  end
+
+  logic              hole_3;
+  logic [7:0]        range_3 [TAPS];
+  logic [11:0]       confidence_3 [TAPS];
+  logic signed [20:0] difference_3 [TAPS];
+
+  always_ff @(posedge clk) begin
+    hole_3 <= hole_2;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      range_3[tap]      <= rejected[tap] ? 8'd0 : range_table[8*range_index[tap] +: 8];
+      confidence_3[tap] <= confidence_2[tap];
+      difference_3[tap] <= difference_2[tap];
+    end
+  end
+
+  // stage 4: weights
+  // Each weight is held twice, one copy per half of its product with the depth difference.
+  logic [19:0] weight_product [TAPS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++)
+      weight_product[tap] = range_3[tap] * confidence_3[tap];
+  end
+
+  logic              hole_4;
+  logic [11:0]       weight_low_4 [TAPS];
+  logic [11:0]       weight_high_4 [TAPS];
+  logic signed [20:0] difference_4 [TAPS];
+
+  always_ff @(posedge clk) begin
+    hole_4 <= hole_3;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      weight_low_4[tap]  <= weight_product[tap][19:8];
+      weight_high_4[tap] <= weight_product[tap][19:8];
+      difference_4[tap]  <= difference_3[tap];
+    end
+  end
+
+  // stage 5: weight sum and partial products
+  logic              hole_5;
+  logic [13:0]       weight_sum_5;
+  logic [21:0]       product_low_5 [TAPS];
+  logic signed [22:0] product_high_5 [TAPS];
+
+  always_ff @(posedge clk) begin
+    hole_5 <= hole_4;
+    weight_sum_5 <= 14'(weight_low_4[0]) + 14'(weight_low_4[1])
+                  + 14'(weight_low_4[2]) + 14'(weight_low_4[3]);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      product_low_5[tap]  <= weight_low_4[tap] * difference_4[tap][9:0];
+      product_high_5[tap] <= 23'($signed({1'b0, weight_high_4[tap]}) * $signed(difference_4[tap][20:10]));
+    end
+  end
+
+  // stage 6: numerator, confidence and base
+  // A pixel with no weight keeps its depth: its numerator is zero, so the base is set to the
+  // center depth even for a hole.
+  logic signed [34:0] numerator;
+
+  always_comb begin
+    numerator = '0;
+    for (int tap = 0; tap < TAPS; tap++)
+      numerator = numerator + (35'(product_high_5[tap]) <<< 10) + 35'(product_low_5[tap]);
+  end
+
+  logic               unweighted;
+  logic signed [34:0] numerator_6;
+  logic [13:0]        weight_sum_6;
+  logic [19:0]        base_6;
+  logic [11:0]        confidence [6:12];
+
+  assign unweighted = weight_sum_5 == '0;
+
+  always_ff @(posedge clk) begin
+    numerator_6   <= numerator;
+    weight_sum_6  <= weight_sum_5;
+    base_6        <= (hole_5 && !unweighted) ? 20'd0 : center_depth[5];
+    if (unweighted)
+      confidence[6] <= center_confidence[5];
+    else if (weight_sum_5[13:12] != '0)
+      confidence[6] <= '1;
+    else
+      confidence[6] <= weight_sum_5[11:0];
+    for (int stage = 7; stage <= 12; stage++)
+      confidence[stage] <= confidence[stage-1];
+  end
+
+  // stages 7 to 12: divide and add to base
+  logic [19:0] depth_12;
+
+  dce_normalizer normalizer (
+    .clk        (clk),
+    .weight_sum (weight_sum_6),
+    .numerator  (numerator_6),
+    .base       (base_6),
+    .depth      (depth_12)
+  );
+
+  assign pixel_out = {confidence[12], depth_12, guide[12]};
+
+  function automatic logic [9:0] absolute_difference(input logic [9:0] a, input logic [9:0] b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
+  // difference > threshold, as threshold - difference < 0
+  function automatic logic above_threshold(input logic signed [20:0] value, input logic [19:0] limit);
+    logic [21:0] sum;
+    sum = {2'b00, limit} - {value[20], value};
+    return sum[21];
+  endfunction
+
+  // difference < -threshold, as difference + threshold < 0
+  function automatic logic below_threshold(input logic signed [20:0] value, input logic [19:0] limit);
+    logic [21:0] sum;
+    sum = {value[20], value} + {2'b00, limit};
+    return sum[21];
+  endfunction
+
+endmodule
