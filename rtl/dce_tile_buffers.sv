@@ -1,0 +1,150 @@
+// The two ping-pong tile buffers, A (a0..a3) and B (b0..b3), one SRAM per row modulo four. Each
+// of the loader, the compute schedule and the packer sends its commands through a transport
+// register, and the register stage next to each SRAM takes the one command aimed at that SRAM.
+// Buffer states keep the three sources on different buffers. Read data is registered after the
+// A/B mux of each bank, once for compute and once for the packer.
+module dce_tile_buffers #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [3:0]             compute_enable,
+  input  logic [3:0]             compute_write,
+  input  logic [3:0][7:0]        compute_address,
+  input  logic                   compute_buffer,
+  input  logic [LANES-1:0][123:0] writeback_word,
+  output logic [3:0][123:0]      compute_data,
+  input  logic                   load_valid,
+  input  logic                   load_buffer,
+  input  logic [1:0]             load_bank,
+  input  logic [7:0]             load_address,
+  input  logic [123:0]           load_data,
+  input  logic                   pack_valid,
+  input  logic                   pack_buffer,
+  input  logic [1:0]             pack_bank,
+  input  logic [7:0]             pack_address,
+  output logic [3:0][63:0]       pack_data
+);
+
+  // transport stage, decoded per SRAM (index 0 is buffer A, 1 is buffer B)
+  logic [1:0][3:0] load_hit;
+  logic [1:0][3:0] compute_hit;
+  logic [1:0][3:0] pack_hit;
+  logic [3:0]      compute_write_q;
+  logic [3:0][7:0] compute_address_q;
+  logic [7:0]      load_address_q;
+  logic [123:0]    load_data_q;
+  logic [7:0]      pack_address_q;
+  logic            compute_buffer_q;
+  logic            pack_buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_hit <= '0;
+      compute_hit <= '0;
+      pack_hit <= '0;
+    end
+    else begin
+      for (int x = 0; x < 2; x++) begin
+        for (int b = 0; b < 4; b++) begin
+          load_hit[x][b] <= load_valid & (load_buffer == 1'(x)) & (load_bank == 2'(b));
+          compute_hit[x][b] <= compute_enable[b] & (compute_buffer == 1'(x));
+          pack_hit[x][b] <= pack_valid & (pack_buffer == 1'(x)) & (pack_bank == 2'(b));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compute_write_q <= compute_write;
+    compute_address_q <= compute_address;
+    load_address_q <= load_address;
+    load_data_q <= load_data;
+    pack_address_q <= pack_address;
+    compute_buffer_q <= compute_buffer;
+    pack_buffer_q <= pack_buffer;
+  end
+
+  // SRAM pin registers and macros
+  logic [1:0][3:0]          sram_enable;
+  logic [1:0][3:0]          sram_write;
+  logic [1:0][3:0][7:0]     sram_address;
+  logic [1:0][3:0][123:0]   sram_data;
+  logic [1:0][3:0][127:0]   sram_read;
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (rst) begin
+          sram_enable[x][b] <= 1'b0;
+          sram_write[x][b] <= 1'b0;
+        end
+        else begin
+          sram_enable[x][b] <= load_hit[x][b] | compute_hit[x][b] | pack_hit[x][b];
+          sram_write[x][b] <= load_hit[x][b] | (compute_hit[x][b] & compute_write_q[b]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (load_hit[x][b])
+          sram_address[x][b] <= load_address_q;
+        else if (compute_hit[x][b])
+          sram_address[x][b] <= compute_address_q[b];
+        else
+          sram_address[x][b] <= pack_address_q;
+        if (load_hit[x][b])
+          sram_data[x][b] <= load_data_q;
+        else
+          sram_data[x][b] <= writeback_word[b % LANES];
+      end
+    end
+  end
+
+  dce_sram a0 (.clk(clk), .ce(sram_enable[0][0]), .we(sram_write[0][0]), .addr(sram_address[0][0]), .wdata({4'b0000, sram_data[0][0]}), .rdata(sram_read[0][0]));
+  dce_sram a1 (.clk(clk), .ce(sram_enable[0][1]), .we(sram_write[0][1]), .addr(sram_address[0][1]), .wdata({4'b0000, sram_data[0][1]}), .rdata(sram_read[0][1]));
+  dce_sram a2 (.clk(clk), .ce(sram_enable[0][2]), .we(sram_write[0][2]), .addr(sram_address[0][2]), .wdata({4'b0000, sram_data[0][2]}), .rdata(sram_read[0][2]));
+  dce_sram a3 (.clk(clk), .ce(sram_enable[0][3]), .we(sram_write[0][3]), .addr(sram_address[0][3]), .wdata({4'b0000, sram_data[0][3]}), .rdata(sram_read[0][3]));
+  dce_sram b0 (.clk(clk), .ce(sram_enable[1][0]), .we(sram_write[1][0]), .addr(sram_address[1][0]), .wdata({4'b0000, sram_data[1][0]}), .rdata(sram_read[1][0]));
+  dce_sram b1 (.clk(clk), .ce(sram_enable[1][1]), .we(sram_write[1][1]), .addr(sram_address[1][1]), .wdata({4'b0000, sram_data[1][1]}), .rdata(sram_read[1][1]));
+  dce_sram b2 (.clk(clk), .ce(sram_enable[1][2]), .we(sram_write[1][2]), .addr(sram_address[1][2]), .wdata({4'b0000, sram_data[1][2]}), .rdata(sram_read[1][2]));
+  dce_sram b3 (.clk(clk), .ce(sram_enable[1][3]), .we(sram_write[1][3]), .addr(sram_address[1][3]), .wdata({4'b0000, sram_data[1][3]}), .rdata(sram_read[1][3]));
+
+  // read data after the A/B mux
+  // The buffer tag follows each read to the cycle its data appears, with one select copy for
+  // every 21 data bits.
+  localparam int COMPUTE_COPIES = 6;
+  localparam int PACK_COPIES = 3;
+
+  logic                              compute_tag;
+  logic                              pack_tag;
+  logic [3:0][COMPUTE_COPIES-1:0]    compute_select;
+  logic [3:0][PACK_COPIES-1:0]       pack_select;
+  logic [1:0][3:0][63:0]             sram_pair;
+
+  always_ff @(posedge clk) begin
+    compute_tag <= compute_buffer_q;
+    pack_tag <= pack_buffer_q;
+    compute_select <= {(4 * COMPUTE_COPIES){compute_tag}};
+    pack_select <= {(4 * PACK_COPIES){pack_tag}};
+  end
+
+  always_comb begin
+    for (int x = 0; x < 2; x++)
+      for (int b = 0; b < 4; b++)
+        sram_pair[x][b] = {sram_read[x][b][123:92], sram_read[x][b][61:30]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 124; i++)
+        compute_data[b][i] <= compute_select[b][i / 21] ? sram_read[1][b][i] : sram_read[0][b][i];
+      for (int i = 0; i < 64; i++)
+        pack_data[b][i] <= pack_select[b][i / 22] ? sram_pair[1][b][i] : sram_pair[0][b][i];
+    end
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+// Softshell-DCE depth completion engine, top level
+module softshell_dce #(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [63:0]  out_data,
+  output logic         out_first,
+  output logic         out_last,
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // scan chains are stitched after synthesis
+  assign scan_out = 8'h00;
+
+  // reset
+  logic released;
+  logic rst;
+
+  dce_reset_sync reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .released (released),
+    .reset    (rst)
+  );
+
+  // loader
+  logic [1:0]   buffer_empty;
+  logic         config_valid;
+  logic [3:0]   config_address;
+  logic [63:0]  config_data;
+  logic         tile_start;
+  logic         tile_complete;
+  logic         tile_buffer;
+  logic         load_valid;
+  logic         load_buffer;
+  logic [1:0]   load_bank;
+  logic [7:0]   load_address;
+  logic [123:0] load_data;
+
+  dce_stream_loader loader (
+    .clk            (clk),
+    .rst            (rst),
+    .released       (released),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .buffer_empty   (buffer_empty),
+    .config_valid   (config_valid),
+    .config_address (config_address),
+    .config_data    (config_data),
+    .tile_start     (tile_start),
+    .tile_complete  (tile_complete),
+    .tile_buffer    (tile_buffer),
+    .write_valid    (load_valid),
+    .write_buffer   (load_buffer),
+    .write_bank     (load_bank),
+    .write_address  (load_address),
+    .write_data     (load_data)
+  );
+
+  // sequencer
+  logic                 unload_start;
+  logic                 unload_buffer;
+  logic                 unload_done;
+  logic [3:0]           compute_enable;
+  logic [3:0]           compute_write;
+  logic [3:0][7:0]      compute_address;
+  logic                 compute_buffer;
+  logic                 gather_step;
+  logic [1:0]           gather_rotation;
+  logic                 gather_column_first;
+  logic                 gather_column_last;
+  logic                 gather_stripe_first;
+  logic                 gather_stripe_last;
+  logic [LANES-1:0]     lane_enable;
+  logic [LANES-1:0]     table_load;
+  logic [255:0]         table_data;
+  logic [7:0]           ratio;
+  logic [3:0]           shift;
+
+  dce_sequencer #(.LANES(LANES)) sequencer (
+    .clk                 (clk),
+    .rst                 (rst),
+    .config_valid        (config_valid),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .tile_start          (tile_start),
+    .tile_complete       (tile_complete),
+    .tile_buffer         (tile_buffer),
+    .buffer_empty        (buffer_empty),
+    .unload_start        (unload_start),
+    .unload_buffer       (unload_buffer),
+    .unload_done         (unload_done),
+    .compute_enable      (compute_enable),
+    .compute_write       (compute_write),
+    .compute_address     (compute_address),
+    .compute_buffer      (compute_buffer),
+    .gather_step         (gather_step),
+    .gather_rotation     (gather_rotation),
+    .gather_column_first (gather_column_first),
+    .gather_column_last  (gather_column_last),
+    .gather_stripe_first (gather_stripe_first),
+    .gather_stripe_last  (gather_stripe_last),
+    .lane_enable         (lane_enable),
+    .table_load          (table_load),
+    .table_out           (table_data),
+    .ratio_out           (ratio),
+    .shift_out           (shift)
+  );
+
+  // tile buffers
+  logic [LANES-1:0][123:0] writeback_word;
+  logic [3:0][123:0]       compute_data;
+  logic                    pack_valid;
+  logic                    pack_buffer;
+  logic [1:0]              pack_bank;
+  logic [7:0]              pack_address;
+  logic [3:0][63:0]        pack_data;
+
+  dce_tile_buffers #(.LANES(LANES)) buffers (
+    .clk             (clk),
+    .rst             (rst),
+    .compute_enable  (compute_enable),
+    .compute_write   (compute_write),
+    .compute_address (compute_address),
+    .compute_buffer  (compute_buffer),
+    .writeback_word  (writeback_word),
+    .compute_data    (compute_data),
+    .load_valid      (load_valid),
+    .load_buffer     (load_buffer),
+    .load_bank       (load_bank),
+    .load_address    (load_address),
+    .load_data       (load_data),
+    .pack_valid      (pack_valid),
+    .pack_buffer     (pack_buffer),
+    .pack_bank       (pack_bank),
+    .pack_address    (pack_address),
+    .pack_data       (pack_data)
+  );
+
+  // window gather
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][61:0] lane_center;
+  logic [LANES-1:0][61:0] lane_left;
+  logic [LANES-1:0][61:0] lane_right;
+  logic [LANES-1:0][61:0] lane_up;
+  logic [LANES-1:0][61:0] lane_down;
+  logic [LANES-1:0][61:0] lane_result;
+
+  dce_window_gather #(.LANES(LANES)) gather (
+    .clk            (clk),
+    .rst            (rst),
+    .test_enable    (scan_en),
+    .read_data      (compute_data),
+    .step           (gather_step),
+    .rotation       (gather_rotation),
+    .column_first   (gather_column_first),
+    .column_last    (gather_column_last),
+    .stripe_first   (gather_stripe_first),
+    .stripe_last    (gather_stripe_last),
+    .lane_valid     (lane_valid),
+    .lane_center    (lane_center),
+    .lane_left      (lane_left),
+    .lane_right     (lane_right),
+    .lane_up        (lane_up),
+    .lane_down      (lane_down),
+    .lane_result    (lane_result),
+    .writeback_word (writeback_word)
+  );
+
+  // pixel lanes, each on its own gated clock
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_clock;
+    logic lane_valid_out;
+
+    dce_clock_gate lane_gate (
+      .clk         (clk),
+      .enable      (lane_enable[l]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clock (lane_clock)
+    );
+
+    dce_pixel_lane lane (
+      .clk        (lane_clock),
+      .rst        (rst),
+      .table_load (table_load[l]),
+      .table_in   (table_data),
+      .ratio_in   (ratio),
+      .shift_in   (shift),
+      .valid_in   (lane_valid[l]),
+      .center_in  (lane_center[l]),
+      .left_in    (lane_left[l]),
+      .right_in   (lane_right[l]),
+      .up_in      (lane_up[l]),
+      .down_in    (lane_down[l]),
+      .valid_out  (lane_valid_out),
+      .pixel_out  (lane_result[l])
+    );
+  end
+
+  // packer
+  dce_stream_packer packer (
+    .clk           (clk),
+    .rst           (rst),
+    .released      (released),
+    .unload_start  (unload_start),
+    .unload_buffer (unload_buffer),
+    .unload_done   (unload_done),
+    .read_valid    (pack_valid),
+    .read_buffer   (pack_buffer),
+    .read_bank     (pack_bank),
+    .read_address  (pack_address),
+    .read_data     (pack_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_first     (out_first),
+    .out_last      (out_last)
+  );
+
+endmodule
