@@ -1,0 +1,45 @@
+# Flow settings by stage (um unless named)
+
+# Libraries
+set vt_list {L R}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set macro_master fakeram_256x128
+
+# Floorplan
+set target_utilization 0.54
+set core_height 96.0
+set core_margin_x 2.16
+set core_margin_y 1.08
+set tap_distance 25.0
+set macro_halo 2.0
+set bank_channel 16.0
+set end_region 24.0
+set pin_layer M4
+set pin_layer_vertical M5
+
+# Routing layers
+set signal_layer_low M2
+set signal_layer_high M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 24.0
+set m9_width 1.6
+set m9_pitch 21.6
+set sram_m5_pitch 2.16
+
+# Placement
+set place_threads 8
+set place_density 0.70
+
+# Scan
+set scan_chains 8
+set reset_sync_instance *reset_sync
