@@ -135,23 +135,25 @@ Reset
 -----
 
 ``rst_n`` may fall and rise at any time. It is sampled by two flip-flops in series, and the output
-of the second is the only reset inside the block, so the block enters and leaves reset on clock
-edges. Number the rising edges of ``clk`` by when ``rst_n`` is sampled.
+of the second is spread through two levels of registered copies, so that no register drives more
+than 24 loads. These copies are the only reset inside the block, so the block enters and leaves
+reset on clock edges, three edges after the one at which ``rst_n`` is sampled. Number the rising edges of ``clk`` by
+when ``rst_n`` is sampled.
 
 * Assertion. If ``rst_n`` is first sampled low at edge k, ``in_ready`` and ``out_valid`` are low
-  after edge k+1. No beat transfers at edge k+2 or any later edge while ``rst_n`` stays low. A
-  beat that transfers at edge k+1 or earlier is a normal transfer and was taken by the block
+  after edge k+3. No beat transfers at edge k+4 or any later edge while ``rst_n`` stays low. A
+  beat that transfers at edge k+3 or earlier is a normal transfer and was taken by the block
   before it entered reset.
-* Release. If ``rst_n`` is sampled high at edges 1, 2 and 3 after being low, ``in_ready`` is low
-  until edge 3 and high after it, and a beat offered with ``in_valid`` high is accepted at
-  edge 4. ``out_valid`` stays low until a tile has been computed.
+* Release. If ``rst_n`` is sampled high at edges 1 to 5 after being low, ``in_ready`` is low until
+  edge 5 and high after it, and a beat offered with ``in_valid`` high is accepted at edge 6.
+  ``out_valid`` stays low until a tile has been computed.
 * Effect. A reset drops every tile in the block (loading, waiting, computing or unloading), ends
   a tile that is leaving without ``out_last``, returns the configuration, both snapshots
   included, to the reset values, and restarts framing, so the next tile start goes to the first
   buffer.
 
 Even after power-up with unknown register contents, ``in_ready`` and ``out_valid`` are defined
-(0 or 1, no X) after edge k+1, and ``out_first``, ``out_last`` and ``scan_out`` after edge k+2, as
+(0 or 1, no X) after edge k+3, and ``out_first``, ``out_last`` and ``scan_out`` after edge k+4, as
 long as the clock runs. ``out_data`` is undefined while ``out_valid`` is low.
 
 Where requests meet
@@ -166,6 +168,6 @@ tile start while no buffer is free                ``in_ready`` falls, the beat w
 loading, computing and unloading of one buffer    never at once: a buffer is in one state at a time
 read and write-back of one word                   the read comes first; the write-back follows 19 cycles later
 two lanes and the row above                       every pass sees only values from before the pass
-``rst_n`` falls with a beat pending               see Reset; no transfer from edge k+2 on
+``rst_n`` falls with a beat pending               see Reset; no transfer from edge k+4 on
 ``out_ready`` low on the last beat                ``out_last`` holds until taken; the next tile waits
 ================================================  ===========================================================

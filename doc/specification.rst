@@ -112,7 +112,7 @@ following. All values are integers in the units of the pixel format.
 2. A neighbor outside the tile is absent. Unless the center is a hole, a neighbor with
    abs(di - d0) > thr is dropped. Absent and dropped neighbors add nothing below.
 3. D = abs(Yi - Y0) + abs(Cbi - Cb0) + abs(Cri - Cr0), and idx = min(31, D >> shift).
-4. wi = (T[idx] x ci) >> 8, a 12-bit weight (at most 4,078).
+4. wi = (T[idx] x ci) >> 8, a 12-bit weight (at most 4,079).
 5. S = sum of wi (14 bits) and N = sum of wi x (di - base) (signed, under 2^34 in magnitude).
 6. If S = 0 the pixel is unchanged. Otherwise the new depth is min(2^20 - 1, max(0, base + q))
    with q = N / S from the normalizer, and the new confidence is min(S, 4095).
@@ -141,12 +141,23 @@ Reset
 -----
 
 ``rst_n`` passes as data through the two flip-flops of ``dce_reset_sync``, which have no reset of
-their own, so both assertion and release are clocked. The synchronizer's output is the only reset
-in the block. Every other flop with a reset uses it synchronously and maps to a scan flop, and
-datapath flops have no reset. ``in_ready`` and ``out_valid`` are ANDed with the synchronizer output
-after their flops, so no transfer completes once the block is in reset, and both outputs change
-only on clock edges. Every clock gate enable is ORed with the reset, so gated registers are reset
-too. The interface specification gives the cycle at which ``in_ready`` may first rise.
+their own, so both assertion and release are clocked. The synchronizer's output then drives two
+levels of registered copies (up to 24 copies per level and 24 loads per copy), and the copies of
+the second level are the only resets in the block, each serving the registers of one unit near it.
+Every other flop with a reset uses one synchronously and maps to a scan flop, and datapath flops
+have no reset. ``in_ready`` and ``out_valid`` are ANDed with a reset copy after their flops, so no
+transfer completes once the block is in reset, and both outputs change only on clock edges. Every
+clock gate enable is ORed with the reset, so gated registers are reset too. The interface
+specification gives the cycle at which ``in_ready`` may first rise.
+
+Fanout
+~~~~~~
+
+No register drives more than 24 loads after placement, where the loads of a register are the
+input pins that its output reaches through buffers and inverters alone. Signals that fan out
+further (the reset, the lanes' table load, the window's step and select flags, the A/B selects
+and multiplier operands) are held in several registered copies in the RTL, each near its loads.
+``scripts/check_fanout.tcl`` counts this on the placed design.
 
 Clocks, modes and constraints
 -----------------------------

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete
+cases through it. A second review later added DR-12 to DR-14. Each row gives the failing case, the
+fix now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lane 0 saw row 2s-1 already updated in the same pass while lane 1 saw row 2s old. The
+       missing row -1 then reached rows 0 to 6 after four passes, and interior rows 4 to 6 (168
+       of 1,344 pixels) depended on the tile edge.
+     - high
+     - Every pass is a Jacobi step. The window gather keeps lane 1's row depth and confidence as
+       read (32 x 64 bits) and gives it to lane 0 in the next stripe.
+     - Model tests ``test_swept_order_equals_jacobi`` and ``test_interior_isolated_from_tile_edge``;
+       the bench compares the RTL with the model.
+   * - DR-2
+     - The platform's ``fakeram_256x128`` model ORs a write into the old word, so a depth falling
+       from 0x000C8 to 0x000B4 was stored as 0x000FC.
+     - high
+     - The project's own overwrite model of the macro, ``sim/fakeram_256x128.sv``, is used in every
+       simulation and named as the macro's model in the sign-off configuration.
+     - Bench runs with depths that fall across passes, on RTL and netlists.
+   * - DR-3
+     - Framing by count alone: a block reset 500 beats into a tile, with the source going on, cut
+       every later tile into 524 beats of one and 500 of the next.
+     - high
+     - Beat kind 1 marks a tile's first pixel pair. The loader discards pixel beats until one
+       arrives, drops a partial tile, and discards beats past the 1,024th.
+     - Bench runs that reset the block alone in mid-load, mid-compute and mid-unload.
+   * - DR-4
+     - With one lane a word column took four cycles and L became 21 or 22.
+     - medium
+     - With ``LANES = 1`` a stripe is one row, so the two-cycle column schedule and L = 19 stay. The
+       throughput target is then missed and listed.
+     - Model test for the one-lane order; a ``LANES = 1`` build measured for L.
+   * - DR-5
+     - ``in_ready`` and ``out_valid`` came from flops with a synchronous reset, so a beat was taken
+       at the edge after ``rst_n`` fell and lost.
+     - medium
+     - Both are ANDed with the reset synchronizer's output after their flops (see DR-13 for the
+       synchronizer itself).
+     - Bench run with ``rst_n`` falling mid-cycle and both handshakes pending.
+   * - DR-6
+     - At power-up a lane's clock gate closed while its valid and write-enable flops were still X,
+       and an X write reached an SRAM with ``ce_in`` high.
+     - medium
+     - Every clock gate enable is ORed with the synchronized reset.
+     - Four-state reset simulation: no X on control outputs, valid bits, ``ce_in`` or ``we_in``.
+   * - DR-7
+     - The SRAM needs 63 ps of input hold with derate and uncertainty; a flop's clock-to-output at
+       FF (37 to 56 ps) does not cover it on a shared leaf net.
+     - medium
+     - Each SRAM clock pin gets its own branch one level above its channel's leaves, at least
+       20 ps early at FF; drivers of SRAM pins are not SLVT; about 1,100 hold cells are budgeted.
+     - The clock script's SRAM offsets at FF and hold at FF in sign-off (estimates, typical-only
+       SRAM view).
+   * - DR-8
+     - The row band above the macros was what 54% and 4:1 left over: 4.3 um with one lane, too
+       little for the loader bus.
+     - medium
+     - The core height is set by the macros at 96 um and the length by the utilization.
+     - The floorplan script derives the outline from the synthesized area; the CI floorplan check.
+   * - DR-9
+     - Only M6 runs east-west over the macros. About 600 wires cross a cluster's lane-side macro on
+       70% of its M6 tracks; a copy of the configuration there would exceed 100%.
+     - low
+     - Configuration snapshots and table copies sit in the lane region.
+     - The global-route congestion map at the cluster edges.
+   * - DR-10
+     - A hole with neighbors at 1,600 and 1,601 LSB rounded to 1,601 with a stored depth of 0 and to
+       1,600 with 3,200.
+     - low
+     - A hole's depth is taken as zero in N.
+     - Model test ``test_hole_result_ignores_stored_depth``.
+   * - DR-11
+     - The plan said the streams stall only when the neighbors stall, but computation sets the rate.
+     - low
+     - The interface specification states the duty cycles and the tile rate.
+     - Workload run, ``FIGURE tile_cycles`` held to 4,200.
+   * - DR-12
+     - The plan added the center as a fifth tap, which the requirements do not have. With a center
+       at 1,000 mm and four neighbors at 1,016 mm, confidence 0.25 and table weight 0.5, the
+       requirements give 1,016 mm and confidence 0.5, the plan 1,012.8 mm and 0.625. Model and RTL
+       came from the plan, so the bit-exact comparison could not show it.
+     - high
+     - Four neighbor taps only. S = 0 leaves the pixel unchanged, which keeps an isolated valid
+       pixel.
+     - Model tests ``test_four_neighbors_only`` and ``test_zero_weight_keeps_pixel``; the bench.
+   * - DR-13
+     - The synchronizer cleared at once when ``rst_n`` fell, so ``in_ready`` and ``out_valid`` could
+       fall inside a neighbor's input delay, 50 ps before an edge, and a neighbor could see half a
+       transfer.
+     - medium
+     - ``rst_n`` passes as data through both synchronizer flops, so assertion and release are
+       clocked, and the handshake outputs change only on clock edges.
+     - Bench run with ``rst_n`` falling mid-cycle; timing of both outputs from flops.
+   * - DR-14
+     - After a reset in mid-unload the next tile began with an ordinary beat, so a receiver that
+       counts 672 beats or waits for ``out_last`` placed a good tile at wrong addresses.
+     - medium
+     - New output ``out_first`` on the first beat of each tile; a receiver restarts on it.
+     - Bench run that resets in mid-unload and checks ``out_first`` on the next tile.

@@ -1,0 +1,631 @@
+// Self-checking top-level testbench of softshell_dce against the reference model's cases
+`timescale 1ns / 1ps
+
+module softshell_dce_tb;
+
+  localparam int MAX_IN_BEATS = 16384;
+  localparam int MAX_OUT_BEATS = 8192;
+  localparam int TILE_IN_BEATS = 1024;
+  localparam int TILE_OUT_BEATS = 672;
+  localparam int MAX_ERRORS = 10;
+  localparam longint IDLE_LIMIT = 20000;
+  localparam longint CYCLE_LIMIT = 400000;
+  localparam longint TILE_CYCLES_LIMIT = 4200;
+  localparam logic [127:0] IN_SENTINEL = {4{32'h5a5a_c3c3}};
+  localparam logic [63:0] OUT_SENTINEL = {2{32'ha5a5_3c3c}};
+
+  // clock
+
+  function automatic real plusarg_period();
+    real value = 1.0;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real period_ns = plusarg_period();
+  logic clk = 1'b0;
+
+  initial
+    forever #(period_ns / 2.0) clk = ~clk;
+
+  // design
+
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [127:0] in_data = '0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [63:0] out_data;
+  logic out_first;
+  logic out_last;
+  logic [7:0] scan_out;
+
+  softshell_dce dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (in_valid),
+    .in_ready (in_ready),
+    .in_data  (in_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data (out_data),
+    .out_first(out_first),
+    .out_last (out_last),
+    .scan_en  (1'b0),
+    .scan_in  (8'd0),
+    .scan_out (scan_out)
+  );
+
+  // run selection
+
+  string test_name = "";
+  string case_name = "";
+  string case_dir = "tests/cases";
+  int unsigned seed = 1;
+  int in_bubble_pct = 0;
+  int in_bubble_max = 1;
+  int out_stall_pct = 0;
+  int out_stall_max = 1;
+  int resets_planned = 0;
+  bit reset_run = 1'b0;
+  bit measure = 1'b0;
+
+  // case data
+
+  logic [127:0] in_mem [MAX_IN_BEATS];
+  logic [63:0] out_mem [MAX_OUT_BEATS];
+  logic [31:0] len_mem [4];
+  int in_beats;
+  int out_beats;
+  int plain_tiles;
+  int prefix_beats;
+
+  // own generator, so every simulator sees the same stimulus
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // bookkeeping
+
+  longint edge_count = 0;
+  int errors = 0;
+
+  logic s_in_valid = 1'b0;
+  logic s_in_ready = 1'b0;
+  logic [127:0] s_in_data = '0;
+  logic s_out_valid = 1'b0;
+  logic s_out_ready = 1'b0;
+  logic [63:0] s_out_data = '0;
+  logic s_out_first = 1'b0;
+  logic s_out_last = 1'b0;
+
+  // rst_n as sampled at the last four edges, [1] the latest; 1 until known
+  logic history [1:4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  int src_index = 0;
+  int accepted_beats = 0;
+  bit prefix_cleared;
+  int current_tile = -1;
+  int current_count = 0;
+  int load_position = 0;
+  bit current_live = 1'b0;
+  int expected_tiles [$];
+  int live_tiles_since_reset = 0;
+  longint first_loaded_edge = 0;
+
+  bit out_active = 1'b0;
+  int out_tile = 0;
+  int out_position = 0;
+  int tiles_checked = 0;
+  int tiles_checked_since_reset = 0;
+  longint last_tile_done_edge = 0;
+  longint tile_first_edge [$];
+  int total_out_beats = 0;
+  int cuts = 0;
+  bit cut_pending = 1'b0;
+  int firsts_after_cut = 0;
+
+  int resets_started = 0;
+  int releases_checked = 0;
+  bit reset_busy = 1'b1;
+  longint next_reset_edge = 0;
+  int reset_low_edges = 3;
+  real reset_fall_fraction = 0.3;
+  real reset_rise_fraction = 0.6;
+  longint reset_edge_k = -1;
+  bit in_fire_log [0:3];
+  bit out_fire_log [0:3];
+
+  bit hold_pending = 1'b0;
+  logic [63:0] hold_data;
+  logic hold_first;
+  logic hold_last;
+
+  int in_bubble_left = 0;
+  int out_stall_left = 0;
+  bit reset_acted = 1'b0;
+  bit x_reported = 1'b0;
+  longint last_activity_edge = 0;
+  bit finishing = 1'b0;
+  longint finish_edge = 0;
+
+  task automatic report(string what);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH ERROR run %s edge %0d (%0t): %s", test_name, edge_count, $time, what);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL run %s: %0d errors", test_name, errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // case files
+
+  task automatic load_case();
+    string base = {case_dir, "/", case_name};
+    int fd;
+    foreach (in_mem[i]) in_mem[i] = IN_SENTINEL;
+    foreach (out_mem[i]) out_mem[i] = OUT_SENTINEL;
+    foreach (len_mem[i]) len_mem[i] = '0;
+    fd = $fopen({base, ".len.hex"}, "r");
+    if (fd == 0) begin
+      report({"cannot open ", base, ".len.hex"});
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh({base, ".len.hex"}, len_mem);
+    $readmemh({base, ".in.hex"}, in_mem);
+    $readmemh({base, ".out.hex"}, out_mem);
+    in_beats = len_mem[0];
+    out_beats = len_mem[1];
+    plain_tiles = len_mem[2];
+    prefix_beats = len_mem[3];
+    if (in_beats < 1 || in_beats > MAX_IN_BEATS || out_beats < TILE_OUT_BEATS || out_beats > MAX_OUT_BEATS
+        || out_beats % TILE_OUT_BEATS != 0)
+      report($sformatf("case %s has bad counts %0d in, %0d out", case_name, in_beats, out_beats));
+    else if (in_mem[in_beats - 1] === IN_SENTINEL || (in_beats < MAX_IN_BEATS && in_mem[in_beats] !== IN_SENTINEL))
+      report($sformatf("case %s: input file does not hold %0d beats", case_name, in_beats));
+    else if (out_mem[out_beats - 1] === OUT_SENTINEL || (out_beats < MAX_OUT_BEATS && out_mem[out_beats] !== OUT_SENTINEL))
+      report($sformatf("case %s: expected file does not hold %0d beats", case_name, out_beats));
+    if (reset_run && (plain_tiles == 0 || in_beats != prefix_beats + plain_tiles * TILE_IN_BEATS))
+      report($sformatf("case %s is not a sequence of plain tiles, so a reset run cannot use it", case_name));
+    if (errors != 0)
+      finish_run();
+    prefix_cleared = (prefix_beats == 0);
+    $display("run %s: case %s, %0d input beats, %0d output beats, %0d plain tiles, prefix %0d, seed %0d, period %0.3f ns",
+             test_name, case_name, in_beats, out_beats, plain_tiles, prefix_beats, seed, period_ns);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      report("no +test= given");
+      finish_run();
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    rng_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (rng_state == 0)
+      rng_state = 1;
+
+    case (test_name)
+      "workload": begin
+        case_name = "workload";
+        measure = 1'b1;
+      end
+      "extremes": case_name = "extremes";
+      "config": case_name = "config";
+      "stalls": begin
+        case_name = "config";
+        in_bubble_pct = 20;
+        in_bubble_max = 12;
+        out_stall_pct = 25;
+        out_stall_max = 40;
+      end
+      "reset_load": begin
+        case_name = "restart";
+        reset_run = 1'b1;
+        resets_planned = 2;
+      end
+      "reset_compute", "reset_unload": begin
+        case_name = "workload";
+        reset_run = 1'b1;
+        resets_planned = 2;
+      end
+      "reset_random": begin
+        case_name = "workload";
+        reset_run = 1'b1;
+        resets_planned = 2;
+        in_bubble_pct = 10;
+        in_bubble_max = 6;
+        out_stall_pct = 15;
+        out_stall_max = 20;
+      end
+      default: begin
+        report({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    load_case();
+    if (!reset_run) begin
+      for (int t = 0; t < out_beats / TILE_OUT_BEATS; t++)
+        expected_tiles.push_back(t);
+    end
+    next_reset_edge = longint'(random_range(1200, 4000));
+  end
+
+  // power-up reset; later resets come from the edge process
+  initial begin
+    repeat (5) @(posedge clk);
+    #(0.6 * period_ns) rst_n = 1'b1;
+  end
+
+  event reset_go;
+
+  initial begin
+    forever begin
+      @(reset_go);
+      #(reset_fall_fraction * period_ns) rst_n = 1'b0;
+      repeat (reset_low_edges) @(posedge clk);
+      #(reset_rise_fraction * period_ns) rst_n = 1'b1;
+    end
+  end
+
+  // sample everything mid-cycle, so that a zero-delay netlist cannot race the edge process
+  always @(negedge clk) begin
+    s_in_valid = in_valid;
+    s_in_ready = in_ready;
+    s_in_data = in_data;
+    s_out_valid = out_valid;
+    s_out_ready = out_ready;
+    s_out_data = out_data;
+    s_out_first = out_first;
+    s_out_last = out_last;
+    // an unknown output is reported once, so that the run goes on to its other checks
+    if (reset_acted && !x_reported) begin
+      assert (!$isunknown({in_ready, out_valid, out_first, out_last, scan_out}) && !(out_valid && $isunknown(out_data)))
+      else begin
+        x_reported = 1'b1;
+        report($sformatf("unknown output: in_ready %b out_valid %b out_first %b out_last %b scan_out %b out_data %h",
+                         in_ready, out_valid, out_first, out_last, scan_out, out_data));
+      end
+    end
+  end
+
+  // input side
+
+  function automatic bit source_held();
+    // reset_unload holds the second tile back until the first leaves, so both streams move at once
+    return test_name == "reset_unload" && resets_started == 0 && live_tiles_since_reset >= 1 && total_out_beats == 0;
+  endfunction
+
+  task automatic accept_beat();
+    int index = src_index;
+    src_index++;
+    accepted_beats++;
+    last_activity_edge = edge_count;
+    if (!reset_run || index < prefix_beats)
+      return;
+    begin
+      int relative = index - prefix_beats;
+      int tile = relative / TILE_IN_BEATS;
+      int position = relative % TILE_IN_BEATS;
+      load_position = position + 1;
+      if (position == 0) begin
+        current_tile = tile;
+        current_count = 1;
+        current_live = prefix_cleared;
+      end else if (current_live && tile == current_tile && position == current_count) begin
+        current_count++;
+      end else begin
+        current_live = 1'b0;
+      end
+      if (current_live && current_count == TILE_IN_BEATS) begin
+        expected_tiles.push_back(current_tile);
+        live_tiles_since_reset++;
+        if (live_tiles_since_reset == 1)
+          first_loaded_edge = edge_count;
+        current_live = 1'b0;
+      end
+    end
+  endtask
+
+  // output side
+
+  task automatic check_beat();
+    logic [63:0] expected;
+    bit first;
+    bit last;
+    total_out_beats++;
+    last_activity_edge = edge_count;
+    if (!out_active) begin
+      if (expected_tiles.size() == 0) begin
+        report($sformatf("output beat %h (first %b last %b) when no tile is expected",
+                         s_out_data, s_out_first, s_out_last));
+        return;
+      end
+      out_tile = expected_tiles.pop_front();
+      out_position = 0;
+      out_active = 1'b1;
+      tile_first_edge.push_back(edge_count);
+      if (cut_pending) begin
+        firsts_after_cut++;
+        cut_pending = 1'b0;
+      end
+    end
+    expected = out_mem[out_tile * TILE_OUT_BEATS + out_position];
+    first = (out_position == 0);
+    last = (out_position == TILE_OUT_BEATS - 1);
+    if (s_out_data !== expected || s_out_first !== first || s_out_last !== last)
+      report($sformatf("tile %0d beat %0d (row %0d, word %0d): got data %h first %b last %b, expected %h first %b last %b",
+                       out_tile, out_position, 4 + out_position / 28, 2 + out_position % 28,
+                       s_out_data, s_out_first, s_out_last, expected, first, last));
+    out_position++;
+    if (out_position == TILE_OUT_BEATS) begin
+      out_active = 1'b0;
+      tiles_checked++;
+      tiles_checked_since_reset++;
+      last_tile_done_edge = edge_count;
+    end
+  endtask
+
+  // reset scheduling
+
+  function automatic bit reset_due(bit in_fire, bit out_fire);
+    if (reset_busy || resets_started >= resets_planned)
+      return 1'b0;
+    case (test_name)
+      "reset_load":
+        return (resets_started == 0 && load_position == 500)
+            || (resets_started == 1 && current_live && live_tiles_since_reset == 1 && load_position == 700);
+      "reset_compute":
+        return (resets_started == 0 && live_tiles_since_reset >= 1 && total_out_beats == 0
+                && edge_count - first_loaded_edge == 2000)
+            || (resets_started == 1 && tiles_checked_since_reset == 1 && !out_active
+                && edge_count - last_tile_done_edge == 1500);
+      "reset_unload":
+        return out_active && ((resets_started == 0 && out_position >= 300 && in_fire && out_fire)
+                              || (resets_started == 1 && out_position == 1));
+      "reset_random":
+        return edge_count >= next_reset_edge && src_index + 2 * TILE_IN_BEATS <= in_beats;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  task automatic start_reset();
+    resets_started++;
+    reset_busy = 1'b1;
+    if (test_name == "reset_random") begin
+      reset_low_edges = random_range(1, 6);
+      // never at the falling edge, where the bench samples
+      reset_fall_fraction = 0.1 * random_range(1, 8);
+      reset_rise_fraction = 0.1 * random_range(1, 8);
+      if (reset_fall_fraction > 0.45)
+        reset_fall_fraction += 0.1;
+      if (reset_rise_fraction > 0.45)
+        reset_rise_fraction += 0.1;
+    end else begin
+      reset_low_edges = 2 + resets_started;
+      reset_fall_fraction = 0.4;
+      reset_rise_fraction = 0.7;
+    end
+    reset_edge_k = edge_count + 1;
+    $display("run %s: reset %0d falls %0.1f cycle after edge %0d, low for %0d edges (tile %0d beat %0d loading, output tile beat %0d)",
+             test_name, resets_started, reset_fall_fraction, edge_count, reset_low_edges,
+             current_tile, load_position, out_active ? out_position : -1);
+    -> reset_go;
+  endtask
+
+  task automatic reset_takes_effect();
+    if (reset_run) begin
+      expected_tiles.delete();
+      current_live = 1'b0;
+      live_tiles_since_reset = 0;
+      tiles_checked_since_reset = 0;
+      if (accepted_beats >= prefix_beats)
+        prefix_cleared = 1'b1;
+    end
+    if (out_active) begin
+      cuts++;
+      cut_pending = 1'b1;
+      $display("run %s: output tile %0d cut by reset after %0d beats", test_name, out_tile, out_position);
+    end
+    out_active = 1'b0;
+  endtask
+
+  // edge process
+
+  always @(posedge clk) begin
+    bit in_fire;
+    bit out_fire;
+    logic sampled_rst_n;
+
+    edge_count++;
+    sampled_rst_n = rst_n;
+
+    // in reset: no handshake may be offered (low after edge k+1, through edge 3 of a release)
+    if (history[2] === 1'b0 || history[3] === 1'b0) begin
+      assert (s_in_ready === 1'b0 && s_out_valid === 1'b0)
+      else report($sformatf("in_ready %b out_valid %b before an edge at which the block is in reset",
+                            s_in_ready, s_out_valid));
+    end
+    if (history[2] === 1'b0 && !reset_acted) begin
+      reset_acted = 1'b1;
+    end
+
+    // first edge after a release at which in_ready may be high: it must be, and the beat goes in
+    if (history[1] === 1'b1 && history[2] === 1'b1 && history[3] === 1'b1 && history[4] === 1'b0) begin
+      releases_checked++;
+      assert (s_in_ready === 1'b1 && s_in_valid === 1'b1)
+      else report($sformatf("in_ready %b (in_valid %b) at edge 4 after the reset release", s_in_ready, s_in_valid));
+      reset_busy = 1'b0;
+      if (test_name == "reset_random" && resets_started > 0)
+        next_reset_edge = edge_count + longint'(random_range(1500, 5000));
+    end
+
+    // output hold while stalled
+    if (hold_pending && history[2] === 1'b1 && history[3] === 1'b1) begin
+      assert (s_out_valid === 1'b1 && s_out_data === hold_data && s_out_first === hold_first && s_out_last === hold_last)
+      else report($sformatf("output changed while stalled: valid %b data %h first %b last %b, held %h first %b last %b",
+                            s_out_valid, s_out_data, s_out_first, s_out_last, hold_data, hold_first, hold_last));
+    end
+    hold_pending = s_out_valid === 1'b1 && s_out_ready === 1'b0;
+    hold_data = s_out_data;
+    hold_first = s_out_first;
+    hold_last = s_out_last;
+
+    // transfers at this edge
+    in_fire = s_in_valid === 1'b1 && s_in_ready === 1'b1;
+    out_fire = s_out_valid === 1'b1 && s_out_ready === 1'b1;
+    if (in_fire) begin
+      if (s_in_data !== in_mem[src_index])
+        report($sformatf("bench fault: offered %h, source beat %0d is %h", s_in_data, src_index, in_mem[src_index]));
+      accept_beat();
+    end
+    if (out_fire)
+      check_beat();
+
+    if (reset_edge_k >= 0 && edge_count >= reset_edge_k && edge_count <= reset_edge_k + 3) begin
+      in_fire_log[int'(edge_count - reset_edge_k)] = in_fire;
+      out_fire_log[int'(edge_count - reset_edge_k)] = out_fire;
+      if (edge_count == reset_edge_k + 3)
+        $display("run %s: transfers in/out at edges k..k+3: %0d%0d%0d%0d / %0d%0d%0d%0d", test_name,
+                 in_fire_log[0], in_fire_log[1], in_fire_log[2], in_fire_log[3],
+                 out_fire_log[0], out_fire_log[1], out_fire_log[2], out_fire_log[3]);
+    end
+
+    // rst_n low at the previous edge: the block drops everything after this edge
+    if (history[1] === 1'b0)
+      reset_takes_effect();
+    history[4] = history[3];
+    history[3] = history[2];
+    history[2] = history[1];
+    history[1] = sampled_rst_n;
+
+    if (!reset_busy && reset_due(in_fire, out_fire))
+      start_reset();
+
+    // nothing is offered or taken before the power-up reset has acted, since the state is unknown
+    if (!reset_acted) begin
+      in_valid <= 1'b0;
+      out_ready <= 1'b0;
+    end else if (!(s_in_valid === 1'b1 && !in_fire)) begin
+      bit offer;
+      offer = src_index < in_beats && !source_held();
+      if (offer && !reset_busy && in_bubble_pct > 0) begin
+        if (in_bubble_left > 0) begin
+          in_bubble_left--;
+          offer = 1'b0;
+        end else if (random_range(1, 100) <= in_bubble_pct) begin
+          in_bubble_left = random_range(0, in_bubble_max - 1);
+          offer = 1'b0;
+        end
+      end
+      in_valid <= offer;
+      in_data <= offer ? in_mem[src_index] : {4'hf, 124'd0};
+    end
+
+    // output backpressure
+    if (!reset_acted) begin
+      out_ready <= 1'b0;
+    end else if (out_stall_pct > 0) begin
+      if (out_stall_left > 0) begin
+        out_stall_left--;
+        out_ready <= 1'b0;
+      end else if (random_range(1, 100) <= out_stall_pct) begin
+        out_stall_left = random_range(0, out_stall_max - 1);
+        out_ready <= 1'b0;
+      end else begin
+        out_ready <= 1'b1;
+      end
+    end else begin
+      out_ready <= 1'b1;
+    end
+
+    // end of run and watchdog
+    if (!finishing && src_index == in_beats && expected_tiles.size() == 0 && !out_active && !reset_busy) begin
+      finishing = 1'b1;
+      finish_edge = edge_count + 6000;
+    end
+    if (finishing && edge_count >= finish_edge)
+      end_of_run();
+    if (edge_count - last_activity_edge > IDLE_LIMIT) begin
+      report($sformatf("watchdog: no transfer for %0d cycles (%0d of %0d beats in, %0d tiles out, %0d expected waiting)",
+                       IDLE_LIMIT, src_index, in_beats, tiles_checked, expected_tiles.size()));
+      finish_run();
+    end
+    if (edge_count > CYCLE_LIMIT) begin
+      report($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  end
+
+  // end of run
+
+  task automatic end_of_run();
+    $display("run %s: %0d tiles checked (%0d output beats), %0d input beats, %0d resets, %0d releases checked, %0d cut tiles, %0d edges, %0.1f ns",
+             test_name, tiles_checked, total_out_beats, accepted_beats, resets_started, releases_checked, cuts, edge_count, $realtime);
+    if (tiles_checked == 0)
+      report("no tile was checked");
+    if (!reset_run && tiles_checked != out_beats / TILE_OUT_BEATS)
+      report($sformatf("%0d of %0d tiles came out", tiles_checked, out_beats / TILE_OUT_BEATS));
+    if (releases_checked != resets_started + 1)
+      report($sformatf("%0d reset releases checked for %0d resets", releases_checked, resets_started + 1));
+    if (reset_run) begin
+      if (resets_started < resets_planned)
+        report($sformatf("only %0d of %0d resets happened", resets_started, resets_planned));
+      if (tiles_checked_since_reset == 0)
+        report("no tile was checked after the last reset");
+      if (!prefix_cleared)
+        report("no reset followed the configuration prefix");
+    end
+    if (test_name == "reset_unload" && (cuts < 2 || firsts_after_cut < 2))
+      report($sformatf("%0d cut tiles and %0d tiles after a cut, expected 2 each", cuts, firsts_after_cut));
+    if (measure)
+      measure_tiles();
+    finish_run();
+  endtask
+
+  task automatic measure_tiles();
+    longint total;
+    longint longest = 0;
+    int intervals;
+    int tile_cycles;
+    // the first two tiles fill the buffers, so the steady state starts at the third
+    intervals = tile_first_edge.size() - 3;
+    if (intervals < 2) begin
+      report("too few tiles to measure the tile rate");
+      return;
+    end
+    for (int t = 3; t < tile_first_edge.size(); t++)
+      if (tile_first_edge[t] - tile_first_edge[t - 1] > longest)
+        longest = tile_first_edge[t] - tile_first_edge[t - 1];
+    total = tile_first_edge[tile_first_edge.size() - 1] - tile_first_edge[2];
+    tile_cycles = int'((total + longint'(intervals) - 1) / longint'(intervals));
+    $display("run %s: steady-state tile intervals over %0d tiles, mean %0d, longest %0d cycles",
+             test_name, intervals, tile_cycles, longest);
+    $display("FIGURE tile_cycles %0d", tile_cycles);
+    if (longest > TILE_CYCLES_LIMIT)
+      report($sformatf("a tile took %0d cycles, above %0d", longest, TILE_CYCLES_LIMIT));
+  endtask
+
+endmodule
