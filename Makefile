@@ -7,6 +7,7 @@ PYTHON ?= python3
 SYNTH_VT ?= L R
 
 include tools/tools.mk
+-include checks.mk
 
 DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)

@@ -9,8 +9,24 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
+# Port buffers, then electrical and setup repair on placement wires
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
 # Legal places, so that rails, taps and the grid can be judged on this database
 detailed_placement
+estimate_parasitics -placement
 global_connect
+
+# Timing at the slow corner
+set timing_report $build_dir/3_place_timing.txt
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 40 -format end >> $timing_report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $timing_report
+report_design_area >> $timing_report
+
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

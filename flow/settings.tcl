@@ -39,6 +39,10 @@ set sram_m5_pitch 2.16
 # Placement
 set place_threads 8
 set place_density 0.70
+set port_buffer BUFx4_ASAP7_75t_R
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
 
 # Scan
 set scan_chains 8

@@ -84,14 +84,34 @@ def read_def(path):
 
 
 def trace_chains(components, nets):
+    # Repair may put buffers or inverter pairs into a chain, so each link is followed through them.
     driven_by_qn = {}
+    output_net = {}
     loads_on = {}
     for name, net in nets.items():
         for inst, pin in net["pins"]:
             if pin == "QN":
                 driven_by_qn[inst] = name
-            if pin == "SI":
-                loads_on.setdefault(name, []).append(inst)
+            if inst != "PIN" and pin == "Y":
+                output_net[inst] = name
+            loads_on.setdefault(name, []).append((inst, pin))
+
+    def reach(net_name):
+        scan_inputs, ports, seen, queue = [], [], set(), [net_name]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads_on.get(current, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == "SI":
+                    scan_inputs.append(inst)
+                elif re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]) and inst in output_net:
+                    queue.append(output_net[inst])
+        return scan_inputs, ports
+
     chains = {}
     for name, net in nets.items():
         for inst, pin in net["pins"]:
@@ -99,16 +119,16 @@ def trace_chains(components, nets):
             if not match:
                 continue
             flops = []
-            current = name
-            while current in loads_on:
-                if len(loads_on[current]) != 1:
-                    raise ValueError(f"net {current} feeds {len(loads_on[current])} scan inputs")
-                flop = loads_on[current][0]
+            scan_inputs, ports = reach(name)
+            while scan_inputs:
+                if len(scan_inputs) != 1:
+                    raise ValueError(f"chain {match.group(1)} forks into {len(scan_inputs)} scan inputs")
+                flop = scan_inputs[0]
                 if flop in flops:
                     raise ValueError(f"chain {match.group(1)} loops at {flop}")
                 flops.append(flop)
-                current = driven_by_qn.get(flop)
-            ends = [pin for inst, pin in nets.get(current, {"pins": []})["pins"] if inst == "PIN" and pin.startswith("scan_out")]
+                scan_inputs, ports = reach(driven_by_qn.get(flop, ""))
+            ends = [port for port in ports if port.startswith("scan_out")]
             chains[int(match.group(1))] = (flops, ends)
     return chains
 
