@@ -2,6 +2,7 @@
   "top": "softshell_dce",
   "files": [
     "rtl/dce_reset_sync.sv",
+    "rtl/dce_reset_tree.sv",
     "rtl/dce_clock_gate.sv",
     "rtl/dce_sram.sv",
     "rtl/dce_stream_loader.sv",
@@ -14,13 +15,27 @@
     "rtl/softshell_dce.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "softshell_dce_tb",
-    "files": ["tb/softshell_dce_tb.sv"],
+    "files": [
+      "tb/softshell_dce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -38,9 +53,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dce_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

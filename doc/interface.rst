@@ -148,9 +148,9 @@ when ``rst_n`` is sampled.
   edge 5 and high after it, and a beat offered with ``in_valid`` high is accepted at edge 6.
   ``out_valid`` stays low until a tile has been computed.
 * Effect. A reset drops every tile in the block (loading, waiting, computing or unloading), ends
-  a tile that is leaving without ``out_last``, returns the configuration, both snapshots
-  included, to the reset values, and restarts framing, so the next tile start goes to the first
-  buffer.
+  a tile that is leaving without ``out_last``, returns the staged configuration to the reset
+  values, and restarts framing, so the next tile start goes to the first buffer and is computed
+  with the reset values unless configuration words precede it.
 
 Even after power-up with unknown register contents, ``in_ready`` and ``out_valid`` are defined
 (0 or 1, no X) after edge k+3, and ``out_first``, ``out_last`` and ``scan_out`` after edge k+4, as

@@ -3,10 +3,12 @@
 // confidence, and is dropped when its depth is too far from a valid center. dce_normalizer divides
 // the weighted depth offsets by the weight sum and adds the result to the base depth, and the pixel
 // leaves exactly 12 cycles after its inputs with the center's guide and the new confidence.
-module dce_pixel_lane (
+module dce_pixel_lane #(
+  parameter int LOAD_COPIES = 1
+) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         table_load,
+  input  logic [LOAD_COPIES-1:0] table_load,
   input  logic [255:0] table_in,
   input  logic [7:0]   ratio_in,
   input  logic [3:0]   shift_in,
@@ -23,21 +25,43 @@ module dce_pixel_lane (
   localparam int TAPS = 4;
 
   // configuration copies
-  // The ratio is held twice, one copy per half of the threshold product, and the shift once per
-  // tap, to keep every register under 24 loads. A table bit feeds only one lookup per tap, so
-  // the table is held once.
+  // The ratio is held twice, one copy per half of the threshold product. The shift is held per
+  // tap as two one-hot selects, one for the low and one for the high two bits. Copy c of the
+  // table load writes group c of the registers.
+  localparam int CONFIG_BITS = 256 + 8 + 8 + TAPS * 8;
+  localparam int LOAD_GROUP = (CONFIG_BITS + LOAD_COPIES - 1) / LOAD_COPIES;
+
   logic [255:0]     range_table;
   logic [7:0]       ratio_low;
   logic [7:0]       ratio_high;
-  logic [3:0]       shift [TAPS];
+  logic [3:0]       shift_low_select [TAPS];
+  logic [3:0]       shift_high_select [TAPS];
+  logic [CONFIG_BITS-1:0] config_in;
+  logic [CONFIG_BITS-1:0] config_q;
+
+  always_comb begin
+    config_in[255:0] = table_in;
+    config_in[263:256] = ratio_in;
+    config_in[271:264] = ratio_in;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      config_in[272 + 8*tap +: 4] = 4'b0001 << shift_in[1:0];
+      config_in[276 + 8*tap +: 4] = 4'b0001 << shift_in[3:2];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (table_load) begin
-      range_table <= table_in;
-      ratio_low   <= ratio_in;
-      ratio_high  <= ratio_in;
-      for (int tap = 0; tap < TAPS; tap++)
-        shift[tap] <= shift_in;
+    for (int i = 0; i < CONFIG_BITS; i++)
+      if (table_load[i / LOAD_GROUP])
+        config_q[i] <= config_in[i];
+  end
+
+  always_comb begin
+    range_table = config_q[255:0];
+    ratio_low = config_q[263:256];
+    ratio_high = config_q[271:264];
+    for (int tap = 0; tap < TAPS; tap++) begin
+      shift_low_select[tap] = config_q[272 + 8*tap +: 4];
+      shift_high_select[tap] = config_q[276 + 8*tap +: 4];
     end
   end
 
@@ -122,7 +146,13 @@ module dce_pixel_lane (
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      scaled[tap] = distance_2[tap] >> shift[tap];
+      logic [11:0] partly_scaled;
+      partly_scaled = '0;
+      scaled[tap] = '0;
+      for (int k = 0; k < 4; k++)
+        partly_scaled = partly_scaled | (shift_low_select[tap][k] ? distance_2[tap] >> k : 12'd0);
+      for (int k = 0; k < 4; k++)
+        scaled[tap] = scaled[tap] | (shift_high_select[tap][k] ? partly_scaled >> (4 * k) : 12'd0);
       range_index[tap] = (scaled[tap][11:5] != '0) ? 5'd31 : scaled[tap][4:0];
       rejected[tap] = !hole_2
                     && (above_threshold(difference_2[tap], threshold_2[tap])
@@ -130,30 +160,34 @@ module dce_pixel_lane (
     end
   end
 
+  // The range weight is held twice, one copy per half of the confidence in its product.
   logic              hole_3;
-  logic [7:0]        range_3 [TAPS];
+  logic [1:0][7:0]   range_3 [TAPS];
   logic [11:0]       confidence_3 [TAPS];
   logic signed [20:0] difference_3 [TAPS];
 
   always_ff @(posedge clk) begin
     hole_3 <= hole_2;
     for (int tap = 0; tap < TAPS; tap++) begin
-      range_3[tap]      <= rejected[tap] ? 8'd0 : range_table[8*range_index[tap] +: 8];
+      range_3[tap]      <= {2{rejected[tap] ? 8'd0 : range_table[8*range_index[tap] +: 8]}};
       confidence_3[tap] <= confidence_2[tap];
       difference_3[tap] <= difference_2[tap];
     end
   end
 
   // stage 4: weights
-  // Each weight is held twice, one copy per half of its product with the depth difference.
+  // Each weight is held three times, one copy for the sum and one per half of its product with
+  // the depth difference.
   logic [19:0] weight_product [TAPS];
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++)
-      weight_product[tap] = range_3[tap] * confidence_3[tap];
+      weight_product[tap] = 20'(range_3[tap][0] * confidence_3[tap][5:0])
+                          + (20'(range_3[tap][1] * confidence_3[tap][11:6]) << 6);
   end
 
   logic              hole_4;
+  logic [11:0]       weight_sum_4 [TAPS];
   logic [11:0]       weight_low_4 [TAPS];
   logic [11:0]       weight_high_4 [TAPS];
   logic signed [20:0] difference_4 [TAPS];
@@ -161,6 +195,7 @@ module dce_pixel_lane (
   always_ff @(posedge clk) begin
     hole_4 <= hole_3;
     for (int tap = 0; tap < TAPS; tap++) begin
+      weight_sum_4[tap]  <= weight_product[tap][19:8];
       weight_low_4[tap]  <= weight_product[tap][19:8];
       weight_high_4[tap] <= weight_product[tap][19:8];
       difference_4[tap]  <= difference_3[tap];
@@ -175,8 +210,8 @@ module dce_pixel_lane (
 
   always_ff @(posedge clk) begin
     hole_5 <= hole_4;
-    weight_sum_5 <= 14'(weight_low_4[0]) + 14'(weight_low_4[1])
-                  + 14'(weight_low_4[2]) + 14'(weight_low_4[3]);
+    weight_sum_5 <= 14'(weight_sum_4[0]) + 14'(weight_sum_4[1])
+                  + 14'(weight_sum_4[2]) + 14'(weight_sum_4[3]);
     for (int tap = 0; tap < TAPS; tap++) begin
       product_low_5[tap]  <= weight_low_4[tap] * difference_4[tap][9:0];
       product_high_5[tap] <= 23'($signed({1'b0, weight_high_4[tap]}) * $signed(difference_4[tap][20:10]));
@@ -196,15 +231,30 @@ module dce_pixel_lane (
 
   logic               unweighted;
   logic signed [34:0] numerator_6;
-  logic [13:0]        weight_sum_6;
+  logic [3:0]         exponent_6;
+  logic [12:0]        fraction_6;
+  logic [3:0][5:0]    seed_index_6;
+  logic [3:0]         exponent;
+  logic [15:0]        mantissa;
   logic [19:0]        base_6;
   logic [11:0]        confidence [6:12];
 
   assign unweighted = weight_sum_5 == '0;
 
+  // The weight sum is normalized here, a stage ahead of the normalizer's seed lookup, to keep
+  // the lookup path short. The mantissa's leading one is dropped.
+  always_comb begin
+    exponent = '0;
+    for (int i = 1; i < 14; i++)
+      if (weight_sum_5[i]) exponent = 4'(i);
+    mantissa = 16'({2'b00, weight_sum_5} << (4'd15 - exponent));
+  end
+
   always_ff @(posedge clk) begin
     numerator_6   <= numerator;
-    weight_sum_6  <= weight_sum_5;
+    exponent_6    <= exponent;
+    fraction_6    <= mantissa[14:2];
+    seed_index_6  <= {4{mantissa[14:9]}};
     base_6        <= (hole_5 && !unweighted) ? 20'd0 : center_depth[5];
     if (unweighted)
       confidence[6] <= center_confidence[5];
@@ -221,7 +271,9 @@ module dce_pixel_lane (
 
   dce_normalizer normalizer (
     .clk        (clk),
-    .weight_sum (weight_sum_6),
+    .exponent   (exponent_6),
+    .fraction   (fraction_6),
+    .seed_index (seed_index_6),
     .numerator  (numerator_6),
     .base       (base_6),
     .depth      (depth_12)

@@ -2,8 +2,7 @@
 module dce_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic released,
-  output logic reset
+  output logic released
 );
 
   logic sync1;
@@ -15,6 +14,5 @@ module dce_reset_sync (
   end
 
   assign released = sync2;
-  assign reset = ~sync2;
 
 endmodule

@@ -4,10 +4,12 @@
 // SRAM command is registered here three cycles before its SRAM samples it. Configuration words
 // are staged, and a buffer takes a snapshot of the staged set when its tile starts.
 module dce_sequencer #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int LOAD_COPIES = 1,
+  parameter int RESETS = 18
 ) (
   input  logic                  clk,
-  input  logic                  rst,
+  input  logic [RESETS-1:0]     rst,
   input  logic                  config_valid,
   input  logic [3:0]            config_address,
   input  logic [63:0]           config_data,
@@ -29,7 +31,7 @@ module dce_sequencer #(
   output logic                  gather_stripe_first,
   output logic                  gather_stripe_last,
   output logic [LANES-1:0]      lane_enable,
-  output logic [LANES-1:0]      table_load,
+  output logic [LANES-1:0][LOAD_COPIES-1:0] table_load,
   output logic [255:0]          table_out,
   output logic [7:0]            ratio_out,
   output logic [3:0]            shift_out
@@ -87,7 +89,7 @@ module dce_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[0]) begin
       state <= {EMPTY, EMPTY};
       buffer_empty <= 2'b11;
       compute_pointer <= 1'b0;
@@ -115,6 +117,8 @@ module dce_sequencer #(
   end
 
   // compute lead-in
+  // Only busy needs a reset here: the lead count and slots restart at each compute start and
+  // are read only while busy.
   logic [4:0] lead;
   logic       read_slot;
   logic       write_slot;
@@ -122,29 +126,26 @@ module dce_sequencer #(
   logic       writing;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[1])
       busy <= 1'b0;
-      active_buffer <= 1'b0;
+    else if (start_compute)
+      busy <= 1'b1;
+    else if (finish)
+      busy <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_compute) begin
+      active_buffer <= compute_pointer;
       lead <= '0;
-      read_slot <= 1'b0;
+      read_slot <= 1'b1;
       write_slot <= 1'b0;
     end
     else begin
-      if (start_compute) begin
-        busy <= 1'b1;
-        active_buffer <= compute_pointer;
-        lead <= '0;
-        read_slot <= 1'b1;
-        write_slot <= 1'b0;
-      end
-      else begin
-        if (finish)
-          busy <= 1'b0;
-        if (lead != 5'd31)
-          lead <= lead + 5'd1;
-        read_slot <= ~read_slot;
-        write_slot <= ~write_slot;
-      end
+      if (lead != 5'd31)
+        lead <= lead + 5'd1;
+      read_slot <= ~read_slot;
+      write_slot <= ~write_slot;
     end
   end
 
@@ -164,7 +165,7 @@ module dce_sequencer #(
   assign read_end = read_pass_last & read_top_last & read_column_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[2]) begin
       reading <= 1'b0;
       read_column <= '0;
       read_top <= FIRST_TOP;
@@ -211,14 +212,14 @@ module dce_sequencer #(
 
   // The end flags settle a cycle before the last write turn, so finish comes from a register.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst[3])
       finish <= 1'b0;
     else
       finish <= writing & ~write_slot & write_end;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[3]) begin
       writing <= 1'b0;
       write_column <= '0;
       write_top <= FIRST_TOP;
@@ -274,7 +275,7 @@ module dce_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[1]) begin
       compute_enable <= '0;
       compute_write <= '0;
       gather_step <= 1'b0;
@@ -299,64 +300,87 @@ module dce_sequencer #(
   end
 
   // lane control
+  // Each lane takes its table load in several copies, one per group of its configuration
+  // registers. The copies come from four branch registers set a cycle earlier, when the lead
+  // count is one short of LEAD_TABLE. The lanes load only after a compute start, so none of
+  // these registers needs a reset.
+  localparam int LOAD_BRANCHES = 4;
+
+  logic [LOAD_BRANCHES-1:0] load_branch;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_enable <= '0;
-      table_load <= '0;
-    end
-    else begin
-      lane_enable <= {LANES{busy | start_compute}};
-      table_load <= {LANES{busy & ~start_compute & (lead == LEAD_TABLE)}};
-    end
+    lane_enable <= {LANES{busy | start_compute}};
+    load_branch <= {LOAD_BRANCHES{busy & (lead == LEAD_TABLE - 5'd1)}};
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < LOAD_COPIES; c++)
+        table_load[l][c] <= load_branch[(l * LOAD_COPIES + c) % LOAD_BRANCHES];
   end
 
   // configuration staging and snapshots
-  logic [255:0] staged_table;
-  logic [7:0]   staged_ratio;
-  logic [3:0]   staged_shift;
-  logic [1:0][255:0] snapshot_table;
-  logic [1:0][7:0]   snapshot_ratio;
-  logic [1:0][3:0]   snapshot_shift;
-  logic [255:0] default_table;
+  // The staged set is reset in groups of 20 bits, one reset copy each. The snapshots need no
+  // reset, because a buffer is computed only after a tile start has copied the staged set.
+  localparam int CONFIG_BITS = 256 + 8 + 4;
+  localparam int CONFIG_GROUP = 20;
+
+  logic [CONFIG_BITS-1:0]      default_config;
+  logic [CONFIG_BITS-1:0]      staged;
+  logic [CONFIG_BITS-1:0]      staged_write;
+  logic [1:0][CONFIG_BITS-1:0] snapshot;
+  logic [CONFIG_BITS-1:0]      config_word;
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      default_table[8*i +: 8] = 8'(255 - 8 * i);
+      default_config[8*i +: 8] = 8'(255 - 8 * i);
+    default_config[263:256] = 8'd26;
+    default_config[267:264] = 4'd2;
+  end
+
+  always_comb begin
+    config_word = {config_data[11:0], {4{config_data}}};
+    for (int a = 0; a < 4; a++)
+      staged_write[64*a +: 64] = {64{config_valid && config_address == 4'(a)}};
+    staged_write[267:256] = {12{config_valid && config_address == 4'd4}};
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_table <= default_table;
-      staged_ratio <= 8'd26;
-      staged_shift <= 4'd2;
-    end
-    else if (config_valid) begin
-      if (config_address[3:2] == 2'b00)
-        staged_table[64*config_address[1:0] +: 64] <= config_data;
-      if (config_address == 4'd4) begin
-        staged_ratio <= config_data[7:0];
-        staged_shift <= config_data[11:8];
-      end
+    for (int i = 0; i < CONFIG_BITS; i++) begin
+      if (rst[4 + i / CONFIG_GROUP])
+        staged[i] <= default_config[i];
+      else if (staged_write[i])
+        staged[i] <= config_word[i];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (rst) begin
-        snapshot_table[i] <= default_table;
-        snapshot_ratio[i] <= 8'd26;
-        snapshot_shift[i] <= 4'd2;
-      end
-      else if (tile_start && tile_buffer == 1'(i)) begin
-        snapshot_table[i] <= staged_table;
-        snapshot_ratio[i] <= staged_ratio;
-        snapshot_shift[i] <= staged_shift;
-      end
-    end
+    for (int x = 0; x < 2; x++)
+      if (tile_start && tile_buffer == 1'(x))
+        snapshot[x] <= staged;
   end
 
-  assign table_out = snapshot_table[active_buffer];
-  assign ratio_out = snapshot_ratio[active_buffer];
-  assign shift_out = snapshot_shift[active_buffer];
+  // table choice
+  // The choice follows the active buffer two cycles late, still two cycles before the lanes
+  // load, with one select copy per seven bits.
+  localparam int SELECT_GROUP = 7;
+  localparam int SELECT_COPIES = (CONFIG_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+  localparam int SELECT_BRANCHES = 4;
+
+  logic [SELECT_BRANCHES-1:0]   select_branch;
+  logic [SELECT_COPIES-1:0]     table_select;
+  logic [CONFIG_BITS-1:0]       table_config;
+
+  always_ff @(posedge clk) begin
+    select_branch <= {SELECT_BRANCHES{active_buffer}};
+    for (int c = 0; c < SELECT_COPIES; c++)
+      table_select[c] <= select_branch[c % SELECT_BRANCHES];
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONFIG_BITS; i++)
+      table_config[i] = table_select[i / SELECT_GROUP] ? snapshot[1][i] : snapshot[0][i];
+  end
+
+  assign table_out = table_config[255:0];
+  assign ratio_out = table_config[263:256];
+  assign shift_out = table_config[267:264];
 
 endmodule

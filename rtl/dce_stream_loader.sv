@@ -1,11 +1,10 @@
 // Input stream loader. Beats enter a two-entry skid buffer whose ready is registered, and the
-// head beat is decoded by its kind. Configuration words go to the sequencer's staged set, pixel
+// head beat is decoded in place by its kind. Configuration words go to the sequencer's staged set, pixel
 // words of a framed tile are written into the loading buffer in raster order, and a tile start
 // waits at the head until its buffer is empty (or restarts the tile that is being loaded).
 module dce_stream_loader (
   input  logic         clk,
-  input  logic         rst,
-  input  logic         released,
+  input  logic [4:0]   rst,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -28,45 +27,62 @@ module dce_stream_loader (
   localparam logic [3:0] KIND_CONFIG = 4'd2;
 
   // skid buffer
-  logic [127:0] entry [2];
-  logic [1:0]   count;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic         ready_q;
-  logic         accept;
-  logic         pop;
-  logic [1:0]   count_next;
+  // The head entry is decoded where it sits and the spare refills it, so no read pointer fans
+  // out over the beat. The count is held once for the control and once per group of ten bits
+  // of the two entries.
+  localparam int GROUP = 10;
+  localparam int COPIES = (128 + GROUP - 1) / GROUP;
 
-  assign in_ready = ready_q & released;
+  logic [127:0]            head;
+  logic [127:0]            spare;
+  logic [1:0]              count;
+  logic [COPIES-1:0][1:0]  entry_count;
+  logic                    ready_q;
+  logic                    accept;
+  logic                    pop;
+  logic [1:0]              count_next;
+
+  // The input gate has a reset copy of its own, because it is on the port's path.
+  assign in_ready = ready_q & ~rst[4];
   assign accept = in_valid & in_ready;
 
-  // The free slot takes in_data every cycle, so only the pointer depends on in_valid.
+  // An empty slot takes in_data every cycle, so only the count depends on in_valid.
   always_ff @(posedge clk) begin
-    if (count != 2'd2)
-      entry[write_pointer] <= in_data;
+    for (int i = 0; i < 128; i++) begin
+      logic [1:0] held;
+      held = entry_count[i / GROUP];
+      if (held == 2'd0 || (held == 2'd1 && pop))
+        head[i] <= in_data[i];
+      else if (held == 2'd2 && pop)
+        head[i] <= spare[i];
+      if (held != 2'd2)
+        spare[i] <= in_data[i];
+    end
   end
 
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[0]) begin
       count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       ready_q <= 1'b0;
     end
     else begin
       count <= count_next;
       ready_q <= count_next != 2'd2;
-      if (accept)
-        write_pointer <= ~write_pointer;
-      if (pop)
-        read_pointer <= ~read_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (rst[2 + c % 2])
+        entry_count[c] <= '0;
+      else
+        entry_count[c] <= count_next;
     end
   end
 
   // head decode
-  logic [127:0] head;
   logic         head_valid;
   logic [3:0]   kind;
   logic         is_pixels;
@@ -81,7 +97,6 @@ module dce_stream_loader (
   logic         take_pixels;
   logic [9:0]   word_index;
 
-  assign head = entry[read_pointer];
   assign head_valid = count != 2'd0;
   assign kind = head[127:124];
   assign is_pixels = kind == KIND_PIXELS;
@@ -95,31 +110,35 @@ module dce_stream_loader (
   assign word_index = is_start ? 10'd0 : word_count;
 
   // framing
+  // The word count restarts at each tile start and is read only inside a tile, so it has no reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[1]) begin
       in_tile <= 1'b0;
       load_buffer <= 1'b0;
-      word_count <= '0;
-      last_word <= 1'b0;
     end
     else if (take_start) begin
       in_tile <= 1'b1;
+    end
+    else if (take_pixels && last_word) begin
+      in_tile <= 1'b0;
+      load_buffer <= ~load_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_start) begin
       word_count <= 10'd1;
       last_word <= 1'b0;
     end
     else if (take_pixels) begin
       word_count <= word_count + 10'd1;
       last_word <= word_count == 10'd1022;
-      if (last_word) begin
-        in_tile <= 1'b0;
-        load_buffer <= ~load_buffer;
-      end
     end
   end
 
   // events and write port
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[1]) begin
       config_valid <= 1'b0;
       tile_start <= 1'b0;
       tile_complete <= 1'b0;

@@ -4,8 +4,7 @@
 // and an eight-entry queue, so backpressure on the output never loses a beat.
 module dce_stream_packer (
   input  logic            clk,
-  input  logic            rst,
-  input  logic            released,
+  input  logic [2:0]      rst,
   input  logic            unload_start,
   input  logic            unload_buffer,
   output logic            unload_done,
@@ -22,6 +21,8 @@ module dce_stream_packer (
 );
 
   localparam int DEPTH = 8;
+  localparam int BANK_COPIES = 8;
+  localparam int BANK_GROUP = 64 / BANK_COPIES;
 
   // read issue
   logic       active;
@@ -39,7 +40,7 @@ module dce_stream_packer (
   assign issue = active & (reserved != 4'(DEPTH));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[1]) begin
       active <= 1'b0;
       read_valid <= 1'b0;
       unload_done <= 1'b0;
@@ -79,13 +80,16 @@ module dce_stream_packer (
   end
 
   // read pipeline tags
-  // The data of a read issued at edge n is in the read registers from edge n+4.
-  logic [3:0]      tag_valid;
-  logic [3:0][3:0] tag_word;
-  logic [1:0]      issue_marks;
+  // The data of a read issued at edge n is in the read registers from edge n+4. The bank tag
+  // has one copy per eight bits of the beat in the last stage.
+  logic [3:0]                  tag_valid;
+  logic [2:0][3:0]             tag_word;
+  logic [1:0]                  tag_marks;
+  logic [BANK_COPIES-1:0][1:0] tag_bank;
+  logic [1:0]                  issue_marks;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst[1])
       tag_valid <= '0;
     else
       tag_valid <= {tag_valid[2:0], read_valid};
@@ -93,7 +97,9 @@ module dce_stream_packer (
 
   always_ff @(posedge clk) begin
     issue_marks <= {last_word, first_word};
-    tag_word <= {tag_word[2:0], {issue_marks, read_bank}};
+    tag_word <= {tag_word[1:0], {issue_marks, read_bank}};
+    tag_marks <= tag_word[2][3:2];
+    tag_bank <= {BANK_COPIES{tag_word[2][1:0]}};
   end
 
   // collect
@@ -103,29 +109,40 @@ module dce_stream_packer (
   logic        collect_last;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst[1])
       collect_valid <= 1'b0;
     else
       collect_valid <= tag_valid[3];
   end
 
   always_ff @(posedge clk) begin
-    collect_data <= read_data[tag_word[3][1:0]];
-    collect_first <= tag_word[3][2];
-    collect_last <= tag_word[3][3];
+    for (int i = 0; i < 64; i++)
+      collect_data[i] <= read_data[tag_bank[i / BANK_GROUP]][i];
+    collect_first <= tag_marks[0];
+    collect_last <= tag_marks[1];
   end
 
   // queue
-  logic [DEPTH-1:0][65:0] queue;
-  logic [2:0]             queue_write;
-  logic [2:0]             queue_read;
-  logic [3:0]             queue_count;
-  logic                   out_valid_q;
-  logic                   transfer;
+  // The read pointer is also held one-hot, once per group of eleven bits of the beat, and all
+  // its forms take the same next value, reset included.
+  localparam int READ_GROUP = 11;
+  localparam int READ_COPIES = (66 + READ_GROUP - 1) / READ_GROUP;
 
-  assign out_valid = out_valid_q & released;
+  logic [DEPTH-1:0][65:0]              queue;
+  logic [2:0]                          queue_write;
+  logic [2:0]                          queue_read;
+  logic [2:0]                          read_next;
+  logic [READ_COPIES-1:0][DEPTH-1:0]   read_select;
+  logic [3:0]                          queue_count;
+  logic                                out_valid_q;
+  logic                                transfer;
+  logic [65:0]                         head;
+
+  // The output gate has a reset copy of its own, because it is on the port's path.
+  assign out_valid = out_valid_q & ~rst[2];
   assign transfer = out_valid & out_ready;
   assign pop = (queue_count != 4'd0) & (~out_valid_q | transfer);
+  assign read_next = rst[0] ? 3'd0 : queue_read + {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (collect_valid)
@@ -133,20 +150,20 @@ module dce_stream_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    queue_read <= read_next;
+    read_select <= {READ_COPIES{DEPTH'(1) << read_next}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst[0]) begin
       queue_write <= '0;
-      queue_read <= '0;
       queue_count <= '0;
-      reserved <= '0;
       out_valid_q <= 1'b0;
     end
     else begin
       if (collect_valid)
         queue_write <= queue_write + 3'd1;
-      if (pop)
-        queue_read <= queue_read + 3'd1;
       queue_count <= queue_count + {3'd0, collect_valid} - {3'd0, pop};
-      reserved <= reserved + {3'd0, issue} - {3'd0, pop};
       if (pop)
         out_valid_q <= 1'b1;
       else if (transfer)
@@ -154,10 +171,35 @@ module dce_stream_packer (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst[1])
+      reserved <= '0;
+    else
+      reserved <= reserved + {3'd0, issue} - {3'd0, pop};
+  end
+
   // output register
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 66; i++)
+      for (int k = 0; k < DEPTH; k++)
+        head[i] = head[i] | (read_select[i / READ_GROUP][k] & queue[k][i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst[0]) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end
+    else if (pop) begin
+      out_first <= head[64];
+      out_last <= head[65];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop)
-      {out_last, out_first, out_data} <= queue[queue_read];
+      out_data <= head[63:0];
   end
 
 endmodule

@@ -7,7 +7,7 @@ module dce_tile_buffers #(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
-  input  logic                   rst,
+  input  logic [1:0]             rst,
   input  logic [3:0]             compute_enable,
   input  logic [3:0]             compute_write,
   input  logic [3:0][7:0]        compute_address,
@@ -26,8 +26,15 @@ module dce_tile_buffers #(
   output logic [3:0][63:0]       pack_data
 );
 
+  localparam int GROUP = 7;
+  localparam int LOAD_COPIES = (124 + GROUP - 1) / GROUP;
+  localparam int COMPUTE_COPIES = (124 + GROUP - 1) / GROUP;
+  localparam int PACK_COPIES = (64 + GROUP - 1) / GROUP;
+
   // transport stage, decoded per SRAM (index 0 is buffer A, 1 is buffer B)
+  // Each SRAM's load hit has one copy per group of data bits for the write data choice.
   logic [1:0][3:0] load_hit;
+  logic [1:0][3:0][LOAD_COPIES-1:0] load_select;
   logic [1:0][3:0] compute_hit;
   logic [1:0][3:0] pack_hit;
   logic [3:0]      compute_write_q;
@@ -39,20 +46,26 @@ module dce_tile_buffers #(
   logic            pack_buffer_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      load_hit <= '0;
-      compute_hit <= '0;
-      pack_hit <= '0;
-    end
-    else begin
-      for (int x = 0; x < 2; x++) begin
-        for (int b = 0; b < 4; b++) begin
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (rst[x]) begin
+          load_hit[x][b] <= 1'b0;
+          compute_hit[x][b] <= 1'b0;
+          pack_hit[x][b] <= 1'b0;
+        end
+        else begin
           load_hit[x][b] <= load_valid & (load_buffer == 1'(x)) & (load_bank == 2'(b));
           compute_hit[x][b] <= compute_enable[b] & (compute_buffer == 1'(x));
           pack_hit[x][b] <= pack_valid & (pack_buffer == 1'(x)) & (pack_bank == 2'(b));
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++)
+      for (int b = 0; b < 4; b++)
+        load_select[x][b] <= {LOAD_COPIES{load_valid & (load_buffer == 1'(x)) & (load_bank == 2'(b))}};
   end
 
   always_ff @(posedge clk) begin
@@ -75,7 +88,7 @@ module dce_tile_buffers #(
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int b = 0; b < 4; b++) begin
-        if (rst) begin
+        if (rst[x]) begin
           sram_enable[x][b] <= 1'b0;
           sram_write[x][b] <= 1'b0;
         end
@@ -96,10 +109,8 @@ module dce_tile_buffers #(
           sram_address[x][b] <= compute_address_q[b];
         else
           sram_address[x][b] <= pack_address_q;
-        if (load_hit[x][b])
-          sram_data[x][b] <= load_data_q;
-        else
-          sram_data[x][b] <= writeback_word[b % LANES];
+        for (int i = 0; i < 124; i++)
+          sram_data[x][b][i] <= load_select[x][b][i / GROUP] ? load_data_q[i] : writeback_word[b % LANES][i];
       end
     end
   end
@@ -114,22 +125,21 @@ module dce_tile_buffers #(
   dce_sram b3 (.clk(clk), .ce(sram_enable[1][3]), .we(sram_write[1][3]), .addr(sram_address[1][3]), .wdata({4'b0000, sram_data[1][3]}), .rdata(sram_read[1][3]));
 
   // read data after the A/B mux
-  // The buffer tag follows each read to the cycle its data appears, with one select copy for
-  // every 21 data bits.
-  localparam int COMPUTE_COPIES = 6;
-  localparam int PACK_COPIES = 3;
-
-  logic                              compute_tag;
-  logic                              pack_tag;
+  // The buffer tag follows each read to the cycle its data appears, one tag per bank and one
+  // select copy per group of data bits.
+  logic [3:0]                        compute_tag;
+  logic [3:0]                        pack_tag;
   logic [3:0][COMPUTE_COPIES-1:0]    compute_select;
   logic [3:0][PACK_COPIES-1:0]       pack_select;
   logic [1:0][3:0][63:0]             sram_pair;
 
   always_ff @(posedge clk) begin
-    compute_tag <= compute_buffer_q;
-    pack_tag <= pack_buffer_q;
-    compute_select <= {(4 * COMPUTE_COPIES){compute_tag}};
-    pack_select <= {(4 * PACK_COPIES){pack_tag}};
+    compute_tag <= {4{compute_buffer_q}};
+    pack_tag <= {4{pack_buffer_q}};
+    for (int b = 0; b < 4; b++) begin
+      compute_select[b] <= {COMPUTE_COPIES{compute_tag[b]}};
+      pack_select[b] <= {PACK_COPIES{pack_tag[b]}};
+    end
   end
 
   always_comb begin
@@ -141,9 +151,9 @@ module dce_tile_buffers #(
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 124; i++)
-        compute_data[b][i] <= compute_select[b][i / 21] ? sram_read[1][b][i] : sram_read[0][b][i];
+        compute_data[b][i] <= compute_select[b][i / GROUP] ? sram_read[1][b][i] : sram_read[0][b][i];
       for (int i = 0; i < 64; i++)
-        pack_data[b][i] <= pack_select[b][i / 22] ? sram_pair[1][b][i] : sram_pair[0][b][i];
+        pack_data[b][i] <= pack_select[b][i / GROUP] ? sram_pair[1][b][i] : sram_pair[0][b][i];
     end
   end
 

@@ -29,18 +29,26 @@ module dce_window_gather #(
 
   localparam int ROWS = LANES + 2;
   localparam int TAPS = 5;
+  localparam int GROUP = 10;
+  localparam int ROW_GROUP = 7;
+  localparam int ROW_COPIES = (124 + ROW_GROUP - 1) / ROW_GROUP;
+  localparam int TAP_COPIES = (62 + GROUP - 1) / GROUP;
 
   // tag delay to the read data
   // The sequencer registers a read's tag when it issues the read, four cycles before the data
-  // sits in the read registers.
-  logic [3:0] step_delay;
-  logic [3:0][5:0] flag_delay;
-  logic       word_step;
-  logic [1:0] word_rotation;
-  logic       word_column_first;
-  logic       word_column_last;
-  logic       word_stripe_first;
-  logic       word_stripe_last;
+  // sits in the read registers. The step and the rotation fan out through copies made in the
+  // third stage, one per lane tap and one per row.
+  logic [3:0]                              step_delay;
+  logic [LANES-1:0][TAPS-1:0]              step_copy;
+  logic [3:0][3:0]                         flag_delay;
+  logic [1:0][1:0]                         rotation_delay;
+  logic [ROWS-1:0][1:0]                    rotation_copy;
+  logic [ROWS-1:0][ROW_COPIES-1:0][1:0]    word_rotation;
+  logic                                    word_step;
+  logic                                    word_column_first;
+  logic                                    word_column_last;
+  logic                                    word_stripe_first;
+  logic                                    word_stripe_last;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -50,27 +58,31 @@ module dce_window_gather #(
   end
 
   always_ff @(posedge clk) begin
-    flag_delay <= {flag_delay[2:0], {rotation, column_first, column_last, stripe_first, stripe_last}};
+    flag_delay <= {flag_delay[2:0], {column_first, column_last, stripe_first, stripe_last}};
+    rotation_delay <= {rotation_delay[0], rotation};
+    rotation_copy <= {ROWS{rotation_delay[1]}};
+    for (int p = 0; p < ROWS; p++)
+      word_rotation[p] <= {ROW_COPIES{rotation_copy[p]}};
+    step_copy <= {(LANES * TAPS){step_delay[2]}};
   end
 
   assign word_step = step_delay[3];
-  assign {word_rotation, word_column_first, word_column_last, word_stripe_first, word_stripe_last} = flag_delay[3];
+  assign {word_column_first, word_column_last, word_stripe_first, word_stripe_last} = flag_delay[3];
 
   // bank to row rotation
   // With two lanes the top row is odd, so only bank pairs swap.
-  logic [1:0] effective_rotation;
   logic [ROWS-1:0][123:0] rotated;
 
-  if (LANES == 2) begin : g_pair_rotation
-    assign effective_rotation = {word_rotation[1], 1'b1};
-  end
-  else begin : g_full_rotation
-    assign effective_rotation = word_rotation;
-  end
-
   always_comb begin
-    for (int p = 0; p < ROWS; p++)
-      rotated[p] = read_data[2'(effective_rotation + 2'(p))];
+    for (int p = 0; p < ROWS; p++) begin
+      for (int i = 0; i < 124; i++) begin
+        logic [1:0] rotation_bits;
+        rotation_bits = word_rotation[p][i / ROW_GROUP];
+        if (LANES == 2)
+          rotation_bits[0] = 1'b1;
+        rotated[p][i] = read_data[2'(rotation_bits + 2'(p))][i];
+      end
+    end
   end
 
   // window, stepped on read cycles
@@ -87,8 +99,8 @@ module dce_window_gather #(
   logic [ROWS-1:0][123:0]  current;
   logic [LANES-1:0][61:0]  previous_odd;
   logic [31:0][63:0]       row_copy;
-  logic                    current_column_first;
-  logic                    current_column_last;
+  logic [LANES-1:0]        current_column_first;
+  logic [LANES-1:0]        current_column_last;
   logic                    current_stripe_first;
   logic                    current_stripe_last;
 
@@ -99,17 +111,17 @@ module dce_window_gather #(
     for (int l = 0; l < LANES; l++)
       previous_odd[l] <= current[l + 1][123:62];
     row_copy <= {row_copy[30:0], {rotated[LANES][123:92], rotated[LANES][61:30]}};
-    current_column_first <= word_column_first;
-    current_column_last <= word_column_last;
+    current_column_first <= {LANES{word_column_first}};
+    current_column_last <= {LANES{word_column_last}};
     current_stripe_first <= word_stripe_first;
     current_stripe_last <= word_stripe_last;
   end
 
   // even and odd phase
-  // Every lane tap has its own copy of the phase to keep the select fanout low.
-  logic                      even_phase;
-  logic                      odd_phase;
-  logic [LANES-1:0][TAPS-1:0] even_select;
+  // Every lane tap has its own copies of the phase, one per group of bits.
+  logic                                     even_phase;
+  logic                                     odd_phase;
+  logic [LANES-1:0][TAPS-1:0][TAP_COPIES-1:0] even_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,11 +137,14 @@ module dce_window_gather #(
   end
 
   always_ff @(posedge clk) begin
-    even_select <= {(LANES * TAPS){word_step}};
+    for (int l = 0; l < LANES; l++)
+      for (int tap = 0; tap < TAPS; tap++)
+        even_select[l][tap] <= {TAP_COPIES{step_copy[l][tap]}};
   end
 
   // lane inputs
-  // An absent neighbor is sent as all zeros, which gives it confidence 0.
+  // An absent neighbor is sent with confidence 0 (bits 61:50), which gives it weight 0 whatever
+  // its other fields hold.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       logic up_absent;
@@ -137,34 +152,31 @@ module dce_window_gather #(
       up_absent = (l == 0) && current_stripe_first;
       down_absent = (l == LANES - 1) && current_stripe_last;
 
-      if (even_select[l][0])
-        lane_center[l] <= current[l + 1][61:0];
-      else
-        lane_center[l] <= current[l + 1][123:62];
+      for (int i = 0; i < 62; i++) begin
+        logic even;
+        logic confidence_bit;
+        even = even_select[l][0][i / GROUP];
+        confidence_bit = i >= 50;
+        lane_center[l][i] <= even ? current[l + 1][i] : current[l + 1][62 + i];
 
-      if (even_select[l][1])
-        lane_left[l] <= current_column_first ? 62'd0 : previous_odd[l];
-      else
-        lane_left[l] <= current[l + 1][61:0];
+        even = even_select[l][1][i / GROUP];
+        if (even)
+          lane_left[l][i] <= previous_odd[l][i] & ~(confidence_bit & current_column_first[l]);
+        else
+          lane_left[l][i] <= current[l + 1][i];
 
-      if (even_select[l][2])
-        lane_right[l] <= current[l + 1][123:62];
-      else
-        lane_right[l] <= current_column_last ? 62'd0 : rotated[l + 1][61:0];
+        even = even_select[l][2][i / GROUP];
+        if (even)
+          lane_right[l][i] <= current[l + 1][62 + i];
+        else
+          lane_right[l][i] <= rotated[l + 1][i] & ~(confidence_bit & current_column_last[l]);
 
-      if (up_absent)
-        lane_up[l] <= 62'd0;
-      else if (even_select[l][3])
-        lane_up[l] <= current[l][61:0];
-      else
-        lane_up[l] <= current[l][123:62];
+        even = even_select[l][3][i / GROUP];
+        lane_up[l][i] <= (even ? current[l][i] : current[l][62 + i]) & ~(confidence_bit & up_absent);
 
-      if (down_absent)
-        lane_down[l] <= 62'd0;
-      else if (even_select[l][4])
-        lane_down[l] <= current[l + 2][61:0];
-      else
-        lane_down[l] <= current[l + 2][123:62];
+        even = even_select[l][4][i / GROUP];
+        lane_down[l][i] <= (even ? current[l + 2][i] : current[l + 2][62 + i]) & ~(confidence_bit & down_absent);
+      end
     end
   end
 

@@ -20,15 +20,36 @@ module softshell_dce #(
   // scan chains are stitched after synthesis
   assign scan_out = 8'h00;
 
-  // reset
-  logic released;
-  logic rst;
+  // reset synchronizer and tree, leaves by unit
+  localparam int LOADER_RESETS = 5;
+  localparam int PACKER_RESETS = 3;
+  localparam int BUFFER_RESETS = 2;
+  localparam int GATHER_RESETS = 1;
+  localparam int SEQUENCER_RESETS = 18;
+  localparam int LOADER_LEAF = 0;
+  localparam int PACKER_LEAF = LOADER_LEAF + LOADER_RESETS;
+  localparam int BUFFER_LEAF = PACKER_LEAF + PACKER_RESETS;
+  localparam int GATHER_LEAF = BUFFER_LEAF + BUFFER_RESETS;
+  localparam int SEQUENCER_LEAF = GATHER_LEAF + GATHER_RESETS;
+  localparam int LANE_LEAF = SEQUENCER_LEAF + SEQUENCER_RESETS;
+  localparam int LEAVES = LANE_LEAF + LANES;
+
+  // lane configuration registers per table load copy
+  localparam int LOAD_COPIES = 31;
+
+  logic              released;
+  logic [LEAVES-1:0] reset_leaf;
 
   dce_reset_sync reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .released (released)
+  );
+
+  dce_reset_tree #(.LEAVES(LEAVES)) reset_tree (
+    .clk      (clk),
     .released (released),
-    .reset    (rst)
+    .reset    (reset_leaf)
   );
 
   // loader
@@ -47,8 +68,7 @@ module softshell_dce #(
 
   dce_stream_loader loader (
     .clk            (clk),
-    .rst            (rst),
-    .released       (released),
+    .rst            (reset_leaf[LOADER_LEAF +: LOADER_RESETS]),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -81,14 +101,18 @@ module softshell_dce #(
   logic                 gather_stripe_first;
   logic                 gather_stripe_last;
   logic [LANES-1:0]     lane_enable;
-  logic [LANES-1:0]     table_load;
+  logic [LANES-1:0][LOAD_COPIES-1:0] table_load;
   logic [255:0]         table_data;
   logic [7:0]           ratio;
   logic [3:0]           shift;
 
-  dce_sequencer #(.LANES(LANES)) sequencer (
+  dce_sequencer #(
+    .LANES       (LANES),
+    .LOAD_COPIES (LOAD_COPIES),
+    .RESETS      (SEQUENCER_RESETS)
+  ) sequencer (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (reset_leaf[SEQUENCER_LEAF +: SEQUENCER_RESETS]),
     .config_valid        (config_valid),
     .config_address      (config_address),
     .config_data         (config_data),
@@ -127,7 +151,7 @@ module softshell_dce #(
 
   dce_tile_buffers #(.LANES(LANES)) buffers (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (reset_leaf[BUFFER_LEAF +: BUFFER_RESETS]),
     .compute_enable  (compute_enable),
     .compute_write   (compute_write),
     .compute_address (compute_address),
@@ -157,7 +181,7 @@ module softshell_dce #(
 
   dce_window_gather #(.LANES(LANES)) gather (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (reset_leaf[GATHER_LEAF]),
     .test_enable    (scan_en),
     .read_data      (compute_data),
     .step           (gather_step),
@@ -184,14 +208,14 @@ module softshell_dce #(
     dce_clock_gate lane_gate (
       .clk         (clk),
       .enable      (lane_enable[l]),
-      .reset       (rst),
+      .reset       (reset_leaf[LANE_LEAF + l]),
       .test_enable (scan_en),
       .gated_clock (lane_clock)
     );
 
-    dce_pixel_lane lane (
+    dce_pixel_lane #(.LOAD_COPIES(LOAD_COPIES)) lane (
       .clk        (lane_clock),
-      .rst        (rst),
+      .rst        (reset_leaf[LANE_LEAF + l]),
       .table_load (table_load[l]),
       .table_in   (table_data),
       .ratio_in   (ratio),
@@ -210,8 +234,7 @@ module softshell_dce #(
   // packer
   dce_stream_packer packer (
     .clk           (clk),
-    .rst           (rst),
-    .released      (released),
+    .rst           (reset_leaf[PACKER_LEAF +: PACKER_RESETS]),
     .unload_start  (unload_start),
     .unload_buffer (unload_buffer),
     .unload_done   (unload_done),

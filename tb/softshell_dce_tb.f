@@ -1,4 +1,5 @@
 rtl/dce_reset_sync.sv
+rtl/dce_reset_tree.sv
 rtl/dce_clock_gate.sv
 rtl/dce_sram.sv
 rtl/dce_stream_loader.sv
