@@ -109,8 +109,8 @@ module softshell_dce_tb;
   logic s_out_first = 1'b0;
   logic s_out_last = 1'b0;
 
-  // rst_n as sampled at the last four edges, [1] the latest; 1 until known
-  logic history [1:4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  // rst_n as sampled at the last six edges, [1] the latest; 1 until known
+  logic history [1:6] = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
 
   int src_index = 0;
   int accepted_beats = 0;
@@ -143,8 +143,18 @@ module softshell_dce_tb;
   real reset_fall_fraction = 0.3;
   real reset_rise_fraction = 0.6;
   longint reset_edge_k = -1;
-  bit in_fire_log [0:3];
-  bit out_fire_log [0:3];
+  bit in_fire_log [0:5];
+  bit out_fire_log [0:5];
+
+  // configuration words that reset_load sends right before its last reset, so they must be lost
+  localparam int LOST_WORDS = 5;
+  logic [127:0] lost_word [LOST_WORDS];
+  bit lost_active = 1'b0;
+  bit offered_lost = 1'b0;
+  int lost_offered = 0;
+  int lost_accepted = 0;
+  longint lost_last_edge = -1;
+  int first_tile_since_reset = -1;
 
   bit hold_pending = 1'b0;
   logic [63:0] hold_data;
@@ -153,6 +163,7 @@ module softshell_dce_tb;
 
   int in_bubble_left = 0;
   int out_stall_left = 0;
+  bit handshake_defined = 1'b0;
   bit reset_acted = 1'b0;
   bit x_reported = 1'b0;
   longint last_activity_edge = 0;
@@ -240,7 +251,7 @@ module softshell_dce_tb;
       "reset_load": begin
         case_name = "restart";
         reset_run = 1'b1;
-        resets_planned = 2;
+        resets_planned = 3;
       end
       "reset_compute", "reset_unload": begin
         case_name = "workload";
@@ -268,6 +279,11 @@ module softshell_dce_tb;
         expected_tiles.push_back(t);
     end
     next_reset_edge = longint'(random_range(1200, 4000));
+
+    // zero range table, then ratio 0 and shift 15
+    for (int a = 0; a < 4; a++)
+      lost_word[a] = {4'h2, 4'(a), 120'd0};
+    lost_word[4] = {4'h2, 4'h4, 56'd0, 64'h0f00};
   end
 
   // power-up reset; later resets come from the edge process
@@ -298,8 +314,9 @@ module softshell_dce_tb;
     s_out_first = out_first;
     s_out_last = out_last;
     // an unknown output is reported once, so that the run goes on to its other checks
-    if (reset_acted && !x_reported) begin
-      assert (!$isunknown({in_ready, out_valid, out_first, out_last, scan_out}) && !(out_valid && $isunknown(out_data)))
+    if (handshake_defined && !x_reported) begin
+      assert (!$isunknown({in_ready, out_valid}) && !(out_valid && $isunknown(out_data))
+              && !(reset_acted && $isunknown({out_first, out_last, scan_out})))
       else begin
         x_reported = 1'b1;
         report($sformatf("unknown output: in_ready %b out_valid %b out_first %b out_last %b scan_out %b out_data %h",
@@ -317,6 +334,12 @@ module softshell_dce_tb;
 
   task automatic accept_beat();
     int index = src_index;
+    if (offered_lost) begin
+      lost_accepted++;
+      lost_last_edge = edge_count;
+      last_activity_edge = edge_count;
+      return;
+    end
     src_index++;
     accepted_beats++;
     last_activity_edge = edge_count;
@@ -363,6 +386,8 @@ module softshell_dce_tb;
       out_tile = expected_tiles.pop_front();
       out_position = 0;
       out_active = 1'b1;
+      if (tiles_checked_since_reset == 0)
+        first_tile_since_reset = out_tile;
       tile_first_edge.push_back(edge_count);
       if (cut_pending) begin
         firsts_after_cut++;
@@ -393,7 +418,8 @@ module softshell_dce_tb;
     case (test_name)
       "reset_load":
         return (resets_started == 0 && load_position == 500)
-            || (resets_started == 1 && current_live && live_tiles_since_reset == 1 && load_position == 700);
+            || (resets_started == 1 && current_live && live_tiles_since_reset == 1 && load_position == 700)
+            || (resets_started == 2 && lost_accepted == 1);
       "reset_compute":
         return (resets_started == 0 && live_tiles_since_reset >= 1 && total_out_beats == 0
                 && edge_count - first_loaded_edge == 2000)
@@ -460,28 +486,30 @@ module softshell_dce_tb;
     edge_count++;
     sampled_rst_n = rst_n;
 
-    // in reset: no handshake may be offered (low after edge k+1, through edge 3 of a release)
-    if (history[2] === 1'b0 || history[3] === 1'b0) begin
+    // in reset: no handshake may be offered (low after edge k+3, through edge 5 of a release)
+    if (history[4] === 1'b0 || history[5] === 1'b0) begin
       assert (s_in_ready === 1'b0 && s_out_valid === 1'b0)
       else report($sformatf("in_ready %b out_valid %b before an edge at which the block is in reset",
                             s_in_ready, s_out_valid));
     end
-    if (history[2] === 1'b0 && !reset_acted) begin
+    if (history[3] === 1'b0)
+      handshake_defined = 1'b1;
+    if (history[4] === 1'b0)
       reset_acted = 1'b1;
-    end
 
     // first edge after a release at which in_ready may be high: it must be, and the beat goes in
-    if (history[1] === 1'b1 && history[2] === 1'b1 && history[3] === 1'b1 && history[4] === 1'b0) begin
+    if (history[1] === 1'b1 && history[2] === 1'b1 && history[3] === 1'b1 && history[4] === 1'b1
+        && history[5] === 1'b1 && history[6] === 1'b0) begin
       releases_checked++;
       assert (s_in_ready === 1'b1 && s_in_valid === 1'b1)
-      else report($sformatf("in_ready %b (in_valid %b) at edge 4 after the reset release", s_in_ready, s_in_valid));
+      else report($sformatf("in_ready %b (in_valid %b) at edge 6 after the reset release", s_in_ready, s_in_valid));
       reset_busy = 1'b0;
       if (test_name == "reset_random" && resets_started > 0)
         next_reset_edge = edge_count + longint'(random_range(1500, 5000));
     end
 
     // output hold while stalled
-    if (hold_pending && history[2] === 1'b1 && history[3] === 1'b1) begin
+    if (hold_pending && history[4] === 1'b1 && history[5] === 1'b1) begin
       assert (s_out_valid === 1'b1 && s_out_data === hold_data && s_out_first === hold_first && s_out_last === hold_last)
       else report($sformatf("output changed while stalled: valid %b data %h first %b last %b, held %h first %b last %b",
                             s_out_valid, s_out_data, s_out_first, s_out_last, hold_data, hold_first, hold_last));
@@ -495,29 +523,46 @@ module softshell_dce_tb;
     in_fire = s_in_valid === 1'b1 && s_in_ready === 1'b1;
     out_fire = s_out_valid === 1'b1 && s_out_ready === 1'b1;
     if (in_fire) begin
-      if (s_in_data !== in_mem[src_index])
+      if (s_in_data !== (offered_lost ? lost_word[lost_accepted] : in_mem[src_index]))
         report($sformatf("bench fault: offered %h, source beat %0d is %h", s_in_data, src_index, in_mem[src_index]));
       accept_beat();
     end
     if (out_fire)
       check_beat();
 
-    if (reset_edge_k >= 0 && edge_count >= reset_edge_k && edge_count <= reset_edge_k + 3) begin
+    if (reset_edge_k >= 0 && edge_count >= reset_edge_k && edge_count <= reset_edge_k + 5) begin
       in_fire_log[int'(edge_count - reset_edge_k)] = in_fire;
       out_fire_log[int'(edge_count - reset_edge_k)] = out_fire;
-      if (edge_count == reset_edge_k + 3)
-        $display("run %s: transfers in/out at edges k..k+3: %0d%0d%0d%0d / %0d%0d%0d%0d", test_name,
-                 in_fire_log[0], in_fire_log[1], in_fire_log[2], in_fire_log[3],
-                 out_fire_log[0], out_fire_log[1], out_fire_log[2], out_fire_log[3]);
+      if (edge_count == reset_edge_k + 5)
+        $display("run %s: transfers in/out at edges k..k+5: %0d%0d%0d%0d%0d%0d / %0d%0d%0d%0d%0d%0d", test_name,
+                 in_fire_log[0], in_fire_log[1], in_fire_log[2], in_fire_log[3], in_fire_log[4], in_fire_log[5],
+                 out_fire_log[0], out_fire_log[1], out_fire_log[2], out_fire_log[3], out_fire_log[4],
+                 out_fire_log[5]);
     end
 
-    // rst_n low at the previous edge: the block drops everything after this edge
-    if (history[1] === 1'b0)
+    // the last lost word must go in at edge k+3, the last normal transfer
+    if (lost_active && resets_started == 3 && edge_count == reset_edge_k + 3) begin
+      lost_active = 1'b0;
+      $display("run %s: %0d configuration words went in before reset 3, the last at edge %0d (k = %0d)", test_name,
+               lost_accepted, lost_last_edge, reset_edge_k);
+      if (lost_accepted != LOST_WORDS || lost_last_edge != reset_edge_k + 3)
+        report($sformatf("%0d of %0d configuration words went in before the reset, the last at edge %0d, not k+3 = %0d",
+                         lost_accepted, LOST_WORDS, lost_last_edge, reset_edge_k + 3));
+    end
+
+    // rst_n low three edges ago: the block drops everything after this edge
+    if (history[3] === 1'b0)
       reset_takes_effect();
+    history[6] = history[5];
+    history[5] = history[4];
     history[4] = history[3];
     history[3] = history[2];
     history[2] = history[1];
     history[1] = sampled_rst_n;
+
+    if (test_name == "reset_load" && resets_started == 2 && !reset_busy && lost_offered == 0
+        && src_index == prefix_beats + 3 * TILE_IN_BEATS && !(s_in_valid === 1'b1 && !in_fire))
+      lost_active = 1'b1;
 
     if (!reset_busy && reset_due(in_fire, out_fire))
       start_reset();
@@ -528,18 +573,25 @@ module softshell_dce_tb;
       out_ready <= 1'b0;
     end else if (!(s_in_valid === 1'b1 && !in_fire)) begin
       bit offer;
+      offered_lost = lost_active && lost_offered < LOST_WORDS;
       offer = src_index < in_beats && !source_held();
-      if (offer && !reset_busy && in_bubble_pct > 0) begin
-        if (in_bubble_left > 0) begin
-          in_bubble_left--;
-          offer = 1'b0;
-        end else if (random_range(1, 100) <= in_bubble_pct) begin
-          in_bubble_left = random_range(0, in_bubble_max - 1);
-          offer = 1'b0;
+      if (offered_lost) begin
+        in_valid <= 1'b1;
+        in_data <= lost_word[lost_offered];
+        lost_offered++;
+      end else begin
+        if (offer && !reset_busy && in_bubble_pct > 0) begin
+          if (in_bubble_left > 0) begin
+            in_bubble_left--;
+            offer = 1'b0;
+          end else if (random_range(1, 100) <= in_bubble_pct) begin
+            in_bubble_left = random_range(0, in_bubble_max - 1);
+            offer = 1'b0;
+          end
         end
+        in_valid <= offer;
+        in_data <= offer ? in_mem[src_index] : {4'hf, 124'd0};
       end
-      in_valid <= offer;
-      in_data <= offer ? in_mem[src_index] : {4'hf, 124'd0};
     end
 
     // output backpressure
@@ -598,6 +650,10 @@ module softshell_dce_tb;
       if (!prefix_cleared)
         report("no reset followed the configuration prefix");
     end
+    if (test_name == "reset_load" && (lost_accepted != LOST_WORDS || first_tile_since_reset != 3
+                                      || tiles_checked_since_reset != plain_tiles - 3))
+      report($sformatf("after the last reset %0d tiles were checked, the first tile %0d, with %0d lost words; expected %0d from tile 3 and %0d",
+                       tiles_checked_since_reset, first_tile_since_reset, lost_accepted, plain_tiles - 3, LOST_WORDS));
     if (test_name == "reset_unload" && (cuts < 2 || firsts_after_cut < 2))
       report($sformatf("%0d cut tiles and %0d tiles after a cut, expected 2 each", cuts, firsts_after_cut));
     if (measure)
