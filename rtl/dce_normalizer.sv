@@ -6,7 +6,7 @@ module dce_normalizer (
   input  logic               clk,
   input  logic        [3:0]  exponent,
   input  logic        [12:0] fraction,
-  input  logic [3:0][5:0]    seed_index,
+  input  logic [7:0][5:0]    seed_index,
   input  logic signed [34:0] numerator,
   input  logic        [19:0] base,
   output logic        [19:0] depth
@@ -26,15 +26,15 @@ module dce_normalizer (
   localparam logic [64*16-1:0] SEEDS = seed_table();
 
   // stage 1: seed lookup
-  // The seed index (fraction bits 12:7) comes in four copies, each reading a quarter of the
-  // table bits. Operands are split into sub-products of at most 9 by 8 bits, and each operand
+  // The seed index (fraction bits 12:7) comes in eight copies, each reading an eighth of the
+  // table bits. Operands are split into sub-products of at most 7 by 8 bits, and each operand
   // part has one register copy per sub-product that it enters.
   logic [1:0][15:0] seed;
 
   always_comb begin
     for (int c = 0; c < 2; c++)
       for (int i = 0; i < 16; i++)
-        seed[c][i] = SEEDS[16 * seed_index[2 * c + i / 8] + i];
+        seed[c][i] = SEEDS[16 * seed_index[4 * c + i / 4] + i];
   end
 
   logic [3:0]         exponent_1;
@@ -69,7 +69,7 @@ module dce_normalizer (
   logic [3:0]         exponent_2;
   logic [1:0][16:0]   error_2;
   logic               error_carry_2;
-  logic [1:0][15:0]   seed_2;
+  logic [3:0][15:0]   seed_2;
   logic signed [34:0] numerator_2;
   logic [19:0]        base_2;
 
@@ -77,30 +77,37 @@ module dce_normalizer (
     exponent_2    <= exponent_1;
     error_2       <= {2{~estimate[31:15]}};
     error_carry_2 <= estimate[14:0] == '0;
-    seed_2        <= seed_1;
+    seed_2        <= {2{seed_1}};
     numerator_2   <= numerator_1;
     base_2        <= base_1;
   end
 
   // stage 3: Newton step
-  // The refined reciprocal never exceeds 65532, so 16 bits hold it. It is held four times, one
-  // copy per quarter of the numerator in the final product.
+  // The error is split into parts of six bits (5:0, 11:6, 16:12). Seed copy p meets error part
+  // p, and copy 3 adds the seed on a carry. The refined reciprocal never exceeds 65532, so 16
+  // bits hold it. It is held six times, one copy per six-bit part of the numerator in the final
+  // product.
+  localparam int NUMERATOR_PARTS = 6;
+
   logic [32:0] refined;
-  assign refined = 33'(error_2[0][8:0] * seed_2[0][7:0])
-                 + (33'(error_2[1][8:0] * seed_2[0][15:8]) << 8)
-                 + (33'(error_2[0][16:9] * seed_2[1][7:0]) << 9)
-                 + (33'(error_2[1][16:9] * seed_2[1][15:8]) << 17)
-                 + (error_carry_2 ? 33'(seed_2[0]) : 33'd0);
+
+  assign refined = 33'(error_2[0][5:0] * seed_2[0][7:0])
+                 + (33'(error_2[1][5:0] * seed_2[0][15:8]) << 8)
+                 + (33'(error_2[0][11:6] * seed_2[1][7:0]) << 6)
+                 + (33'(error_2[1][11:6] * seed_2[1][15:8]) << 14)
+                 + (33'(error_2[0][16:12] * seed_2[2][7:0]) << 12)
+                 + (33'(error_2[1][16:12] * seed_2[2][15:8]) << 20)
+                 + (error_carry_2 ? 33'(seed_2[3]) : 33'd0);
 
   logic [3:0]         exponent_3;
-  logic [3:0][15:0]   reciprocal_3;
+  logic [NUMERATOR_PARTS-1:0][15:0] reciprocal_3;
   logic [1:0][34:0]   numerator_3;
   logic               negative_3;
   logic [19:0]        base_3;
 
   always_ff @(posedge clk) begin
     exponent_3   <= exponent_2;
-    reciprocal_3 <= {4{refined[31:16]}};
+    reciprocal_3 <= {NUMERATOR_PARTS{refined[31:16]}};
     numerator_3  <= {2{numerator_2}};
     negative_3   <= numerator_2[34];
     base_3       <= base_2;
@@ -109,19 +116,26 @@ module dce_normalizer (
   // stage 4: partial products of N * r1
   // Only bits 15 and up of the product are summed. Below them the low partial product stands
   // alone, so they carry nothing, and only whether they are all zero matters for rounding.
-  // Numerator copy 0 meets the low reciprocal byte and copy 1 the high one, and reciprocal copy
-  // q meets numerator quarter q.
+  // The numerator is split into six-bit parts, three below bit 17 and three above, the top one
+  // signed. Numerator copy 0 meets the low reciprocal byte and copy 1 the high one, and
+  // reciprocal copy p meets numerator part p.
   logic [32:0]        partial_low;
   logic signed [33:0] partial_high;
 
-  assign partial_low = 33'(numerator_3[0][8:0] * reciprocal_3[0][7:0])
-                     + (33'(numerator_3[1][8:0] * reciprocal_3[0][15:8]) << 8)
-                     + (33'(numerator_3[0][16:9] * reciprocal_3[1][7:0]) << 9)
-                     + (33'(numerator_3[1][16:9] * reciprocal_3[1][15:8]) << 17);
-  assign partial_high = 34'(numerator_3[0][25:17] * reciprocal_3[2][7:0])
-                      + (34'(numerator_3[1][25:17] * reciprocal_3[2][15:8]) << 8)
-                      + (34'($signed(numerator_3[0][34:26]) * $signed({1'b0, reciprocal_3[3][7:0]})) <<< 9)
-                      + (34'($signed(numerator_3[1][34:26]) * $signed({1'b0, reciprocal_3[3][15:8]})) <<< 17);
+  always_comb begin
+    partial_low = 33'(numerator_3[0][5:0] * reciprocal_3[0][7:0])
+                + (33'(numerator_3[1][5:0] * reciprocal_3[0][15:8]) << 8)
+                + (33'(numerator_3[0][11:6] * reciprocal_3[1][7:0]) << 6)
+                + (33'(numerator_3[1][11:6] * reciprocal_3[1][15:8]) << 14)
+                + (33'(numerator_3[0][16:12] * reciprocal_3[2][7:0]) << 12)
+                + (33'(numerator_3[1][16:12] * reciprocal_3[2][15:8]) << 20);
+    partial_high = 34'(numerator_3[0][22:17] * reciprocal_3[3][7:0])
+                 + (34'(numerator_3[1][22:17] * reciprocal_3[3][15:8]) << 8)
+                 + (34'(numerator_3[0][28:23] * reciprocal_3[4][7:0]) << 6)
+                 + (34'(numerator_3[1][28:23] * reciprocal_3[4][15:8]) << 14)
+                 + (34'($signed(numerator_3[0][34:29]) * $signed({1'b0, reciprocal_3[5][7:0]})) <<< 12)
+                 + (34'($signed(numerator_3[1][34:29]) * $signed({1'b0, reciprocal_3[5][15:8]})) <<< 20);
+  end
 
   logic [3:0]         exponent_4;
   logic [3:0]         shift_exponent_4;
@@ -156,17 +170,18 @@ module dce_normalizer (
   end
 
   // The shift by e + 1 with e <= 13 reads bits 1 to 34 of the rounded sum only. Each shifter
-  // level has one exponent bit copy per seven of its multiplexers.
-  localparam int SHIFT_GROUP = 7;
+  // level has one exponent bit copy per six of its multiplexers.
+  localparam int SHIFT_GROUP = 6;
+  localparam int SHIFT_COPIES = (28 + SHIFT_GROUP - 1) / SHIFT_GROUP;
 
   logic [33:0]        rounded_5;
-  logic [3:0][3:0]    shift_select_5;
+  logic [3:0][SHIFT_COPIES-1:0] shift_select_5;
   logic [19:0]        base_5;
 
   always_ff @(posedge clk) begin
     rounded_5 <= rounded[34:1];
     for (int level = 0; level < 4; level++)
-      shift_select_5[level] <= {4{shift_exponent_4[level]}};
+      shift_select_5[level] <= {SHIFT_COPIES{shift_exponent_4[level]}};
     base_5 <= base_4;
   end
 

@@ -25,15 +25,16 @@ module dce_pixel_lane #(
   localparam int TAPS = 4;
 
   // configuration copies
-  // The ratio is held twice, one copy per half of the threshold product. The shift is held per
-  // tap as two one-hot selects, one for the low and one for the high two bits. Copy c of the
-  // table load writes group c of the registers.
-  localparam int CONFIG_BITS = 256 + 8 + 8 + TAPS * 8;
+  // The ratio is held four times, one copy per five depth bits of the threshold product. The
+  // shift is held per tap as two one-hot selects, one for the low and one for the high two bits.
+  // Copy c of the table load writes group c of the registers.
+  localparam int RATIO_COPIES = 4;
+  localparam int CONFIG_BITS = 256 + RATIO_COPIES * 8 + TAPS * 8;
+  localparam int SHIFT_BASE = 256 + RATIO_COPIES * 8;
   localparam int LOAD_GROUP = (CONFIG_BITS + LOAD_COPIES - 1) / LOAD_COPIES;
 
   logic [255:0]     range_table;
-  logic [7:0]       ratio_low;
-  logic [7:0]       ratio_high;
+  logic [RATIO_COPIES-1:0][7:0] ratio;
   logic [3:0]       shift_low_select [TAPS];
   logic [3:0]       shift_high_select [TAPS];
   logic [CONFIG_BITS-1:0] config_in;
@@ -41,11 +42,10 @@ module dce_pixel_lane #(
 
   always_comb begin
     config_in[255:0] = table_in;
-    config_in[263:256] = ratio_in;
-    config_in[271:264] = ratio_in;
+    config_in[SHIFT_BASE-1:256] = {RATIO_COPIES{ratio_in}};
     for (int tap = 0; tap < TAPS; tap++) begin
-      config_in[272 + 8*tap +: 4] = 4'b0001 << shift_in[1:0];
-      config_in[276 + 8*tap +: 4] = 4'b0001 << shift_in[3:2];
+      config_in[SHIFT_BASE + 8*tap +: 4] = 4'b0001 << shift_in[1:0];
+      config_in[SHIFT_BASE + 4 + 8*tap +: 4] = 4'b0001 << shift_in[3:2];
     end
   end
 
@@ -57,11 +57,10 @@ module dce_pixel_lane #(
 
   always_comb begin
     range_table = config_q[255:0];
-    ratio_low = config_q[263:256];
-    ratio_high = config_q[271:264];
+    ratio = config_q[SHIFT_BASE-1:256];
     for (int tap = 0; tap < TAPS; tap++) begin
-      shift_low_select[tap] = config_q[272 + 8*tap +: 4];
-      shift_high_select[tap] = config_q[276 + 8*tap +: 4];
+      shift_low_select[tap] = config_q[SHIFT_BASE + 8*tap +: 4];
+      shift_high_select[tap] = config_q[SHIFT_BASE + 4 + 8*tap +: 4];
     end
   end
 
@@ -112,8 +111,9 @@ module dce_pixel_lane #(
 
   always_comb begin
     hole = center_confidence[1] == '0;
-    threshold_product = (28'(center_depth[1][19:10]) * ratio_high) << 10;
-    threshold_product = threshold_product + 28'(center_depth[1][9:0]) * ratio_low;
+    threshold_product = '0;
+    for (int part = 0; part < RATIO_COPIES; part++)
+      threshold_product = threshold_product + ((28'(center_depth[1][5*part +: 5]) * ratio[part]) << (5 * part));
     for (int tap = 0; tap < TAPS; tap++) begin
       distance[tap] = 12'(absolute_difference(neighbor_1[tap][9:0], guide[1][9:0]))
                     + 12'(absolute_difference(neighbor_1[tap][19:10], guide[1][19:10]))
@@ -176,8 +176,12 @@ module dce_pixel_lane #(
   end
 
   // stage 4: weights
-  // Each weight is held three times, one copy for the sum and one per half of its product with
-  // the depth difference.
+  // The product of weight and depth difference is split into sub-products of the weight halves
+  // (bits 5:0 and 11:6) and the difference parts (bits 4:0, 9:5, 15:10 and the signed 20:16).
+  // Weight copy p meets difference part p and difference copy h meets weight half h, so every
+  // register bit enters one sub-product. The sum has a weight copy of its own.
+  localparam int PARTS = 4;
+
   logic [19:0] weight_product [TAPS];
 
   always_comb begin
@@ -186,19 +190,17 @@ module dce_pixel_lane #(
                           + (20'(range_3[tap][1] * confidence_3[tap][11:6]) << 6);
   end
 
-  logic              hole_4;
-  logic [11:0]       weight_sum_4 [TAPS];
-  logic [11:0]       weight_low_4 [TAPS];
-  logic [11:0]       weight_high_4 [TAPS];
-  logic signed [20:0] difference_4 [TAPS];
+  logic                     hole_4;
+  logic [11:0]              weight_sum_4 [TAPS];
+  logic [PARTS-1:0][1:0][5:0] weight_4 [TAPS];
+  logic [1:0][20:0]         difference_4 [TAPS];
 
   always_ff @(posedge clk) begin
     hole_4 <= hole_3;
     for (int tap = 0; tap < TAPS; tap++) begin
-      weight_sum_4[tap]  <= weight_product[tap][19:8];
-      weight_low_4[tap]  <= weight_product[tap][19:8];
-      weight_high_4[tap] <= weight_product[tap][19:8];
-      difference_4[tap]  <= difference_3[tap];
+      weight_sum_4[tap] <= weight_product[tap][19:8];
+      weight_4[tap]     <= {PARTS{weight_product[tap][19:8]}};
+      difference_4[tap] <= {2{difference_3[tap]}};
     end
   end
 
@@ -213,8 +215,14 @@ module dce_pixel_lane #(
     weight_sum_5 <= 14'(weight_sum_4[0]) + 14'(weight_sum_4[1])
                   + 14'(weight_sum_4[2]) + 14'(weight_sum_4[3]);
     for (int tap = 0; tap < TAPS; tap++) begin
-      product_low_5[tap]  <= weight_low_4[tap] * difference_4[tap][9:0];
-      product_high_5[tap] <= 23'($signed({1'b0, weight_high_4[tap]}) * $signed(difference_4[tap][20:10]));
+      product_low_5[tap]  <= 22'(weight_4[tap][0][0] * difference_4[tap][0][4:0])
+                           + (22'(weight_4[tap][0][1] * difference_4[tap][1][4:0]) << 6)
+                           + (22'(weight_4[tap][1][0] * difference_4[tap][0][9:5]) << 5)
+                           + (22'(weight_4[tap][1][1] * difference_4[tap][1][9:5]) << 11);
+      product_high_5[tap] <= 23'(weight_4[tap][2][0] * difference_4[tap][0][15:10])
+                           + (23'(weight_4[tap][2][1] * difference_4[tap][1][15:10]) << 6)
+                           + (23'($signed({1'b0, weight_4[tap][3][0]}) * $signed(difference_4[tap][0][20:16])) << 6)
+                           + (23'($signed({1'b0, weight_4[tap][3][1]}) * $signed(difference_4[tap][1][20:16])) << 12);
     end
   end
 
@@ -233,7 +241,7 @@ module dce_pixel_lane #(
   logic signed [34:0] numerator_6;
   logic [3:0]         exponent_6;
   logic [12:0]        fraction_6;
-  logic [3:0][5:0]    seed_index_6;
+  logic [7:0][5:0]    seed_index_6;
   logic [3:0]         exponent;
   logic [15:0]        mantissa;
   logic [19:0]        base_6;
@@ -254,7 +262,7 @@ module dce_pixel_lane #(
     numerator_6   <= numerator;
     exponent_6    <= exponent;
     fraction_6    <= mantissa[14:2];
-    seed_index_6  <= {4{mantissa[14:9]}};
+    seed_index_6  <= {8{mantissa[14:9]}};
     base_6        <= (hole_5 && !unweighted) ? 20'd0 : center_depth[5];
     if (unweighted)
       confidence[6] <= center_confidence[5];

@@ -6,7 +6,7 @@
 module dce_sequencer #(
   parameter int LANES = 2,
   parameter int LOAD_COPIES = 1,
-  parameter int RESETS = 18
+  parameter int RESETS = 21
 ) (
   input  logic                  clk,
   input  logic [RESETS-1:0]     rst,
@@ -301,10 +301,10 @@ module dce_sequencer #(
 
   // lane control
   // Each lane takes its table load in several copies, one per group of its configuration
-  // registers. The copies come from four branch registers set a cycle earlier, when the lead
+  // registers. The copies come from six branch registers set a cycle earlier, when the lead
   // count is one short of LEAD_TABLE. The lanes load only after a compute start, so none of
   // these registers needs a reset.
-  localparam int LOAD_BRANCHES = 4;
+  localparam int LOAD_BRANCHES = 6;
 
   logic [LOAD_BRANCHES-1:0] load_branch;
 
@@ -317,10 +317,10 @@ module dce_sequencer #(
   end
 
   // configuration staging and snapshots
-  // The staged set is reset in groups of 20 bits, one reset copy each. The snapshots need no
+  // The staged set is reset in groups of 16 bits, one reset copy each. The snapshots need no
   // reset, because a buffer is computed only after a tile start has copied the staged set.
   localparam int CONFIG_BITS = 256 + 8 + 4;
-  localparam int CONFIG_GROUP = 20;
+  localparam int CONFIG_GROUP = 16;
 
   logic [CONFIG_BITS-1:0]      default_config;
   logic [CONFIG_BITS-1:0]      staged;

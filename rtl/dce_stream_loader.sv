@@ -28,9 +28,9 @@ module dce_stream_loader (
 
   // skid buffer
   // The head entry is decoded where it sits and the spare refills it, so no read pointer fans
-  // out over the beat. The count is held once for the control and once per group of ten bits
+  // out over the beat. The count is held once for the control and once per group of eight bits
   // of the two entries.
-  localparam int GROUP = 10;
+  localparam int GROUP = 8;
   localparam int COPIES = (128 + GROUP - 1) / GROUP;
 
   logic [127:0]            head;

@@ -7,7 +7,7 @@ module dce_tile_buffers #(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
-  input  logic [1:0]             rst,
+  input  logic [3:0]             rst,
   input  logic [3:0]             compute_enable,
   input  logic [3:0]             compute_write,
   input  logic [3:0][7:0]        compute_address,
@@ -26,7 +26,7 @@ module dce_tile_buffers #(
   output logic [3:0][63:0]       pack_data
 );
 
-  localparam int GROUP = 7;
+  localparam int GROUP = 6;
   localparam int LOAD_COPIES = (124 + GROUP - 1) / GROUP;
   localparam int COMPUTE_COPIES = (124 + GROUP - 1) / GROUP;
   localparam int PACK_COPIES = (64 + GROUP - 1) / GROUP;
@@ -48,7 +48,7 @@ module dce_tile_buffers #(
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int b = 0; b < 4; b++) begin
-        if (rst[x]) begin
+        if (rst[2 * x + b / 2]) begin
           load_hit[x][b] <= 1'b0;
           compute_hit[x][b] <= 1'b0;
           pack_hit[x][b] <= 1'b0;
@@ -88,7 +88,7 @@ module dce_tile_buffers #(
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int b = 0; b < 4; b++) begin
-        if (rst[x]) begin
+        if (rst[2 * x + b / 2]) begin
           sram_enable[x][b] <= 1'b0;
           sram_write[x][b] <= 1'b0;
         end
@@ -125,19 +125,20 @@ module dce_tile_buffers #(
   dce_sram b3 (.clk(clk), .ce(sram_enable[1][3]), .we(sram_write[1][3]), .addr(sram_address[1][3]), .wdata({4'b0000, sram_data[1][3]}), .rdata(sram_read[1][3]));
 
   // read data after the A/B mux
-  // The buffer tag follows each read to the cycle its data appears, one tag per bank and one
-  // select copy per group of data bits.
-  logic [3:0]                        compute_tag;
+  // The buffer tag follows each read to the cycle its data appears, two compute tags and one
+  // pack tag per bank, and one select copy per group of data bits.
+  logic [3:0][1:0]                   compute_tag;
   logic [3:0]                        pack_tag;
   logic [3:0][COMPUTE_COPIES-1:0]    compute_select;
   logic [3:0][PACK_COPIES-1:0]       pack_select;
   logic [1:0][3:0][63:0]             sram_pair;
 
   always_ff @(posedge clk) begin
-    compute_tag <= {4{compute_buffer_q}};
+    compute_tag <= {8{compute_buffer_q}};
     pack_tag <= {4{pack_buffer_q}};
     for (int b = 0; b < 4; b++) begin
-      compute_select[b] <= {COMPUTE_COPIES{compute_tag[b]}};
+      for (int c = 0; c < COMPUTE_COPIES; c++)
+        compute_select[b][c] <= compute_tag[b][c % 2];
       pack_select[b] <= {PACK_COPIES{pack_tag[b]}};
     end
   end

@@ -29,7 +29,7 @@ module dce_window_gather #(
 
   localparam int ROWS = LANES + 2;
   localparam int TAPS = 5;
-  localparam int GROUP = 10;
+  localparam int GROUP = 6;
   localparam int ROW_GROUP = 7;
   localparam int ROW_COPIES = (124 + ROW_GROUP - 1) / ROW_GROUP;
   localparam int TAP_COPIES = (62 + GROUP - 1) / GROUP;

@@ -23,9 +23,9 @@ module softshell_dce #(
   // reset synchronizer and tree, leaves by unit
   localparam int LOADER_RESETS = 5;
   localparam int PACKER_RESETS = 3;
-  localparam int BUFFER_RESETS = 2;
+  localparam int BUFFER_RESETS = 4;
   localparam int GATHER_RESETS = 1;
-  localparam int SEQUENCER_RESETS = 18;
+  localparam int SEQUENCER_RESETS = 21;
   localparam int LOADER_LEAF = 0;
   localparam int PACKER_LEAF = LOADER_LEAF + LOADER_RESETS;
   localparam int BUFFER_LEAF = PACKER_LEAF + PACKER_RESETS;
@@ -34,8 +34,8 @@ module softshell_dce #(
   localparam int LANE_LEAF = SEQUENCER_LEAF + SEQUENCER_RESETS;
   localparam int LEAVES = LANE_LEAF + LANES;
 
-  // lane configuration registers per table load copy
-  localparam int LOAD_COPIES = 31;
+  // table load copies per lane, one per six configuration registers
+  localparam int LOAD_COPIES = 54;
 
   logic              released;
   logic [LEAVES-1:0] reset_leaf;
