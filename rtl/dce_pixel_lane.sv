@@ -7,18 +7,15 @@ module dce_pixel_lane #(
   parameter int LOAD_COPIES = 1
 ) (
   input  logic         clk,
-  input  logic         rst,
   input  logic [LOAD_COPIES-1:0] table_load,
   input  logic [255:0] table_in,
   input  logic [7:0]   ratio_in,
   input  logic [3:0]   shift_in,
-  input  logic         valid_in,
   input  logic [61:0]  center_in,
   input  logic [61:0]  left_in,
   input  logic [61:0]  right_in,
   input  logic [61:0]  up_in,
   input  logic [61:0]  down_in,
-  output logic         valid_out,
   output logic [61:0]  pixel_out
 );
 
@@ -63,18 +60,6 @@ module dce_pixel_lane #(
       shift_high_select[tap] = config_q[SHIFT_BASE + 4 + 8*tap +: 4];
     end
   end
-
-  // valid
-  logic [12:1] valid;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      valid <= '0;
-    else
-      valid <= {valid[11:1], valid_in};
-  end
-
-  assign valid_out = valid[12];
 
   // stage 1: input registers and center pipeline
   // The center depth is held once per tap for the depth differences and once for the threshold.

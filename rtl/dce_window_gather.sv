@@ -17,7 +17,6 @@ module dce_window_gather #(
   input  logic                    column_last,
   input  logic                    stripe_first,
   input  logic                    stripe_last,
-  output logic [LANES-1:0]        lane_valid,
   output logic [LANES-1:0][61:0]  lane_center,
   output logic [LANES-1:0][61:0]  lane_left,
   output logic [LANES-1:0][61:0]  lane_right,
@@ -119,22 +118,7 @@ module dce_window_gather #(
 
   // even and odd phase
   // Every lane tap has its own copies of the phase, one per group of bits.
-  logic                                     even_phase;
-  logic                                     odd_phase;
   logic [LANES-1:0][TAPS-1:0][TAP_COPIES-1:0] even_select;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      even_phase <= 1'b0;
-      odd_phase <= 1'b0;
-      lane_valid <= '0;
-    end
-    else begin
-      even_phase <= word_step;
-      odd_phase <= even_phase;
-      lane_valid <= {LANES{even_phase | odd_phase}};
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)

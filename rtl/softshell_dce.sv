@@ -171,7 +171,6 @@ module softshell_dce #(
   );
 
   // window gather
-  logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][61:0] lane_center;
   logic [LANES-1:0][61:0] lane_left;
   logic [LANES-1:0][61:0] lane_right;
@@ -190,7 +189,6 @@ module softshell_dce #(
     .column_last    (gather_column_last),
     .stripe_first   (gather_stripe_first),
     .stripe_last    (gather_stripe_last),
-    .lane_valid     (lane_valid),
     .lane_center    (lane_center),
     .lane_left      (lane_left),
     .lane_right     (lane_right),
@@ -203,7 +201,6 @@ module softshell_dce #(
   // pixel lanes, each on its own gated clock
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic lane_clock;
-    logic lane_valid_out;
 
     dce_clock_gate lane_gate (
       .clk         (clk),
@@ -215,18 +212,15 @@ module softshell_dce #(
 
     dce_pixel_lane #(.LOAD_COPIES(LOAD_COPIES)) lane (
       .clk        (lane_clock),
-      .rst        (reset_leaf[LANE_LEAF + l]),
       .table_load (table_load[l]),
       .table_in   (table_data),
       .ratio_in   (ratio),
       .shift_in   (shift),
-      .valid_in   (lane_valid[l]),
       .center_in  (lane_center[l]),
       .left_in    (lane_left[l]),
       .right_in   (lane_right[l]),
       .up_in      (lane_up[l]),
       .down_in    (lane_down[l]),
-      .valid_out  (lane_valid_out),
       .pixel_out  (lane_result[l])
     );
   end

@@ -8,18 +8,14 @@ module dce_pixel_lane_tb;
   localparam logic [3:0] KIND_PIXEL  = 4'd0;
   localparam logic [3:0] KIND_CONFIG = 4'd1;
   localparam logic [3:0] KIND_IDLE   = 4'd2;
-  localparam logic [3:0] KIND_RESET  = 4'd3;
   localparam logic [3:0] KIND_END    = 4'd15;
 
   logic         clk;
-  logic         rst;
   logic         table_load;
   logic [255:0] table_in;
   logic [7:0]   ratio_in;
   logic [3:0]   shift_in;
-  logic         valid_in;
   logic [61:0]  center_in, left_in, right_in, up_in, down_in;
-  logic         valid_out;
   logic [61:0]  pixel_out;
 
   dce_pixel_lane lane (.*);
@@ -37,38 +33,31 @@ module dce_pixel_lane_tb;
   int cycle = 0;
   int passed = 0;
   int failed = 0;
-  int spurious = 0;
-  int dropped = 0;
-  bit checking = 1'b0;
 
   function automatic logic [61:0] random_pixel();
     return 62'({$urandom, $urandom});
   endfunction
 
   // outputs are checked at the falling edge, then the next inputs are driven
+  // The lane has no valid output, so a pixel is compared only in the cycle it is due. Idle
+  // cycles carry random inputs, which makes a pixel that leaves early or late fail.
   task automatic step();
     int slot;
     @(negedge clk);
     cycle++;
     slot = cycle % SLOTS;
     if (due_valid[slot]) begin
-      if (valid_out !== 1'b1 || pixel_out !== due_pixel[slot]) begin
+      if (pixel_out !== due_pixel[slot]) begin
         failed++;
         if (failed <= 10)
-          $display("FAIL record %0d cycle %0d: valid_out %b pixel_out %h expected %h",
-                   due_record[slot], cycle, valid_out, pixel_out, due_pixel[slot]);
+          $display("FAIL record %0d cycle %0d: pixel_out %h expected %h",
+                   due_record[slot], cycle, pixel_out, due_pixel[slot]);
       end else begin
         passed++;
       end
       due_valid[slot] = 1'b0;
-    end else if (checking && valid_out !== 1'b0) begin
-      spurious++;
-      if (spurious <= 10)
-        $display("FAIL cycle %0d: valid_out %b with nothing due", cycle, valid_out);
     end
-    rst        = 1'b0;
     table_load = 1'b0;
-    valid_in   = 1'b0;
     table_in   = {8{$urandom}};
     ratio_in   = 8'($urandom);
     shift_in   = 4'($urandom);
@@ -104,12 +93,6 @@ module dce_pixel_lane_tb;
     for (int slot = 0; slot < SLOTS; slot++)
       due_valid[slot] = 1'b0;
 
-    // reset, with the valid bits starting unknown
-    step();
-    rst = 1'b1;
-    step();
-    rst = 1'b1;
-    checking = 1'b1;
     idle(LATENCY + 2);
 
     index = 0;
@@ -118,7 +101,6 @@ module dce_pixel_lane_tb;
       case (entry[383:380])
         KIND_PIXEL: begin
           step();
-          valid_in  = 1'b1;
           center_in = entry[61:0];
           left_in   = entry[123:62];
           right_in  = entry[185:124];
@@ -141,16 +123,6 @@ module dce_pixel_lane_tb;
         end
         KIND_IDLE:
           idle(int'(entry[7:0]));
-        KIND_RESET: begin
-          repeat (int'(entry[7:0])) begin
-            step();
-            rst = 1'b1;
-            for (int slot = 0; slot < SLOTS; slot++) begin
-              dropped += int'(due_valid[slot]);
-              due_valid[slot] = 1'b0;
-            end
-          end
-        end
         KIND_END:
           break;
         default: begin
@@ -162,9 +134,8 @@ module dce_pixel_lane_tb;
     end
     idle(LATENCY + 4);
 
-    $display("dce_pixel_lane_tb: %0d vectors, %0d passed, %0d failed, %0d dropped by reset, %0d spurious outputs",
-             pixels, passed, failed, dropped, spurious);
-    if (pixels == 0 || failed != 0 || spurious != 0 || passed + dropped != pixels)
+    $display("dce_pixel_lane_tb: %0d vectors, %0d passed, %0d failed", pixels, passed, failed);
+    if (pixels == 0 || failed != 0 || passed != pixels)
       $fatal(1, "dce_pixel_lane_tb: FAILED");
     $display("dce_pixel_lane_tb: PASSED");
     $finish;

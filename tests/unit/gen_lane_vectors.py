@@ -15,7 +15,6 @@ import dce_model as model  # noqa: E402
 KIND_PIXEL = 0
 KIND_CONFIG = 1
 KIND_IDLE = 2
-KIND_RESET = 3
 KIND_END = 15
 RECORD_DIGITS = 96
 
@@ -190,9 +189,6 @@ class Generator:
     def idle(self, cycles):
         self.lines.append(record(KIND_IDLE, cycles))
 
-    def reset(self, cycles):
-        self.lines.append(record(KIND_RESET, cycles))
-
     def stream(self, count):
         r = self.random
         for _ in range(count):
@@ -231,15 +227,11 @@ def main():
     generator = Generator(arguments.seed)
     plans = configurations(generator.random)
     per_group = max(1, arguments.count // len(plans))
-    for index, config in enumerate(plans):
+    for config in plans:
         generator.configure(config)
         generator.weight_sum_cases()
         generator.extreme_cases()
         generator.stream(per_group)
-        if index == len(plans) // 2:
-            generator.stream(20)
-            generator.reset(2)
-            generator.configure(config)
         generator.idle(14)
     generator.lines.append(record(KIND_END, 0))
 
