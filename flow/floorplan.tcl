@@ -90,8 +90,10 @@ foreach inst [$block getInsts] {
 }
 
 # Pins
-set_io_pin_constraint -direction input -region left:*
-set_io_pin_constraint -direction output -region right:*
+# The input stream faces the registration unit to the west and the output stream the write DMA to the east,
+# each with both directions of its handshake. Clock, reset and scan inputs enter from the west.
+set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
 place_pins -hor_layers $pin_layer -ver_layers $pin_layer_vertical -exclude top:* -exclude bottom:*
 
 # Taps

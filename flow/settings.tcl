@@ -16,6 +16,8 @@ set macro_halo 2.0
 set bank_channel 16.0
 set end_region 24.0
 set pin_layer M4
+set west_ports {clk rst_n in_valid in_ready in_data[*] scan_en scan_in[*]}
+set east_ports {out_valid out_ready out_data[*] out_first out_last scan_out[*]}
 set pin_layer_vertical M5
 
 # Routing layers

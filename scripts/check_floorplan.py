@@ -14,6 +14,11 @@ MACRO_ORDER = ["a0", "b0", "a1", "b1", "a2", "b2", "a3", "b3"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
+# Input stream, clock, reset and scan inputs face west; output stream and scan outputs face east
+WEST_PORTS = r"(clk|rst_n|in_valid|in_ready|in_data\[\d+\]|scan_en|scan_in\[\d+\])$"
+EAST_PORTS = r"(out_valid|out_ready|out_data\[\d+\]|out_first|out_last|scan_out\[\d+\])$"
+
+
 def read_settings(path):
     settings = {}
     for line in path.read_text().splitlines():
@@ -209,10 +214,12 @@ def check(def_path, settings_path, lef_paths, with_chains):
             west = abs(x - die[0]) < 1.0
             east = abs(x - die[2]) < 1.0
             expect(not (abs(y - die[1]) < 1.0 or abs(y - die[3]) < 1.0) or west or east, f"pin {name} on a long edge")
-            if pin["direction"] == "INPUT":
-                expect(west, f"input {name} is not on the west edge")
-            elif pin["direction"] == "OUTPUT":
-                expect(east, f"output {name} is not on the east edge")
+            if re.match(WEST_PORTS, name):
+                expect(west, f"{name} is not on the west edge")
+            elif re.match(EAST_PORTS, name):
+                expect(east, f"{name} is not on the east edge")
+            else:
+                expect(False, f"{name} belongs to neither edge")
         expect(bool(pin["places"]), f"pin {name} is not placed")
 
     # Routing layers
