@@ -10,7 +10,7 @@ computed in the other buffer. The block is one flat ASAP7 level, ``softshell_dce
 1.0 GHz at the slow corner with eight 256x128 single-port SRAMs.
 
 The ports, beat formats, configuration registers and reset behavior are given in the interface
-specification (``doc/interface.rst``). This document covers how the block works inside, the
+specification (*Softshell-DCE interface*). This document covers how the block works inside, the
 arithmetic that the reference model (``model/dce_model.py``) implements bit for bit, and the
 floorplan, clocking and power plan.
 
@@ -31,6 +31,7 @@ sequencer          ``dce_sequencer``      buffer states, counters, addresses, co
 wrappers           ``dce_sram``,          SRAM macro, ICG cell, reset synchronizer
                    ``dce_clock_gate``,
                    ``dce_reset_sync``
+reset tree         ``dce_reset_tree``     two levels of registered reset copies
 =================  =====================  =========================================================
 
 Each buffer is four SRAMs, one per row modulo four. Row r, word column k (pixels 2k and 2k+1)
@@ -85,21 +86,60 @@ Latency
 
 L is measured from the edge at which an SRAM samples a read to the edge at which it samples the
 write-back of the same word. Reads fall on even and writes on odd cycles, so L is odd, and the
-requirements allow at most 20.
+requirements allow at most 20. The table follows the odd pixel of word k, which sets L. The even
+pixel runs one edge ahead of it from edge 3 to edge 16 and waits in the write-back word.
 
-======  ==================================================================================
-Cycles  Step
-======  ==================================================================================
-1       SRAM read to data registered after the A/B mux
-1       transport to the window gather
-2       wait for the next word (the odd pixel's right neighbor)
-3       color distance, range lookup, depth test and threshold
-2       weight multiply (range weight times confidence) and weight sum
-2       weighted depth difference multiply and sum
-5       normalizer: normalize, reciprocal table, Newton step, final multiply, rounding
-2       write-back word formed and registered next to the SRAM
-1       SRAM samples the write
-======  ==================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 20 42
+
+   * - Edge
+     - Register
+     - Module
+     - Step
+   * - 0
+     - SRAM
+     - ``dce_sram``
+     - the four banks sample the read of word k
+   * - 1
+     - read register after the A/B mux (``compute_data``)
+     - ``dce_tile_buffers``
+     - each bank's word, taken from buffer A or B
+   * - 2
+     - window (``current``)
+     - ``dce_window_gather``
+     - transport to the lanes and rotation from banks to rows
+   * - 3, 4
+     - lane inputs (``lane_center`` and neighbors)
+     - ``dce_window_gather``
+     - the even pixel enters at edge 3. The odd pixel enters at edge 4, once word k+1 (its right
+       neighbor) has reached the read register at edge 3
+   * - 5 to 10
+     - lane stages 1 to 6
+     - ``dce_pixel_lane``
+     - input registers, color distance and threshold, range lookup and depth test, weights,
+       weight sum and partial products, numerator and normalized weight sum
+   * - 11 to 16
+     - lane stages 7 to 12
+     - ``dce_normalizer``
+     - seed lookup, mantissa times seed, Newton step, partial products of N x r1, rounding, shift
+       with add to base and saturation
+   * - 17
+     - write-back word (``writeback_word``)
+     - ``dce_window_gather``
+     - the odd result joins the even one
+   * - 18
+     - SRAM pin register (``sram_data``)
+     - ``dce_tile_buffers``
+     - write data next to the SRAM, with the command three edges behind the sequencer
+   * - 19
+     - SRAM
+     - ``dce_sram``
+     - the banks of rows 2s and 2s+1 sample the write-back
+
+The sequencer registers every SRAM command three edges before the SRAM samples it (sequencer,
+transport register, pin register), and it opens the write side 19 cycles after the read side.
+The latency check runs the RTL with both lane counts and measures L at the SRAM pins.
 
 Arithmetic
 ----------
@@ -141,23 +181,53 @@ Reset
 -----
 
 ``rst_n`` passes as data through the two flip-flops of ``dce_reset_sync``, which have no reset of
-their own, so both assertion and release are clocked. The synchronizer's output then drives two
-levels of registered copies (up to 24 copies per level and 24 loads per copy), and the copies of
-the second level are the only resets in the block, each serving the registers of one unit near it.
-Every other flop with a reset uses one synchronously and maps to a scan flop, and datapath flops
-have no reset. ``in_ready`` and ``out_valid`` are ANDed with a reset copy after their flops, so no
-transfer completes once the block is in reset, and both outputs change only on clock edges. Every
-clock gate enable is ORed with the reset, so gated registers are reset too. The interface
-specification gives the cycle at which ``in_ready`` may first rise.
+their own, so both assertion and release are clocked. ``dce_reset_tree`` then spreads the
+synchronizer's output through two levels of registered copies. The first level has two copies,
+and the second level has 36 leaves, each active high and given to one unit.
+
+===================  ======
+Unit                 Leaves
+===================  ======
+stream loader        5
+stream packer        3
+tile buffers         4
+window gather        1
+sequencer            21
+pixel lanes          1 each
+===================  ======
+
+The leaves are the only resets in the block. Flops with a reset use it synchronously and map to
+scan flops, and datapath flops have no reset. ``in_ready`` and ``out_valid`` are ANDed with a
+leaf of their own after their flops, so no transfer completes once the block is in reset, and both
+outputs change only on clock edges. Every clock gate enable is ORed with its unit's leaf, so the
+gates are open during reset. The interface specification, section Reset, gives the edges at which
+the ports enter and leave reset.
 
 Fanout
 ~~~~~~
 
-No register drives more than 24 loads after placement, where the loads of a register are the
-input pins that its output reaches through buffers and inverters alone. Signals that fan out
-further (the reset, the lanes' table load, the window's step and select flags, the A/B selects
-and multiplier operands) are held in several registered copies in the RTL, each near its loads.
-``scripts/check_fanout.tcl`` counts this on the placed design.
+No register drives more than 24 sinks after placement, where the sinks of a register are the
+input pins that its output reaches through buffers and inverters alone
+(``scripts/check_fanout.tcl``). Signals with more loads are held in registered copies in the RTL,
+each copy feeding one group of loads and set one or two cycles ahead where timing needs it:
+
+* Selects have one copy per group of data bits: six bits for the tile buffers' A/B and load
+  selects, the window's even/odd phase and the normalizer's shift, seven for the window's row
+  rotation and the sequencer's table choice, eight for the loader's skid buffer count and the
+  packer's bank tag, and eleven for the packer's queue select.
+* Each lane takes its table load as 54 copies, one per six configuration registers, driven by six
+  branch registers in the sequencer.
+* Every multiplier is split into sub-products, and each operand piece has one register copy per
+  sub-product that it enters, so every register bit feeds exactly one sub-product. The pieces are
+  five or six bits on one side (depth, confidence, weight, difference, error and numerator) and a
+  byte on the other (ratio, range weight, seed and reciprocal). The mantissa in the normalizer's
+  first multiply is cut into seven-bit pieces.
+* The reset reaches its loads through the two-level tree above, at most 20 leaves per first-level
+  copy.
+
+In the placed design of commit ``8265d60`` the worst register drives 20 sinks and none drives more
+than 24. The copies cost about 2,800 registers. The run record *Register fanout* gives the counts
+before and after.
 
 Clocks, modes and constraints
 -----------------------------
@@ -176,27 +246,142 @@ Port delays count from the mean clock arrival at the registers. Inputs are drive
 and FF, with 5% OCV derates on cells and nets and 10% on the SRAMs, whose Liberty is typical only.
 Figures that rest on the SRAM view are estimates. The constraints are in ps and fF, in
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. ``rst_n`` is asynchronous at the port, so
-its path into the first synchronizer flop has a bounded delay and no hold check.
+its path into the first synchronizer flop is bounded to 300 ps and has no hold check.
+
+Port budgets
+~~~~~~~~~~~~
+
+The registration unit abuts the west end and takes 400 ps of the 1,000 ps cycle, and the write DMA
+lies past the east neighbor, so the outputs give up 450 ps. What is left to the block is then:
+
+* input: 1,000 - 400 - 30 (uncertainty) - about 40 (flop setup at SS) = about 530 ps from the pin
+  to the first register,
+* output: 1,000 - 450 - 30 = 520 ps from the clock at the launching register to the pin, its
+  clock-to-output included.
+
+Both count from the mean clock arrival at the block's registers, so the tree's insertion delay
+costs the block nothing. Skew still counts, because an input register clocked early or an output
+register clocked late loses the difference. The
+minimum delays are zero on both sides. The pins are placed by direction, so the handshake returns
+cross the block. ``out_ready`` enters on the west edge and reaches the packer in the east part of
+the lane region, and ``in_ready`` leaves the loader for the east edge. These two are the longest
+port paths. Timed on the placed DEF of commit ``8265d60`` with ideal clocks and placement wires,
+``out_ready`` arrives at the packer's queue count at 847 ps with 84 ps of slack, and ``in_ready``
+reaches its pin 439 ps after the clock with 81 ps of slack. The data ports have 344 ps (input) and
+144 ps (output) of slack.
 
 Floorplan
 ---------
 
-The outline is a strip of about 4:1 between the ISP guide path to the north and the ToF front end
-to the south. The core height is set by the macros: 84 um of SRAM, a 2 um halo and about 10 um of
-rows for the long east-west buses give 96 um. The length follows from a starting utilization of
-54%, counted as standard cells, taps and macros over the core area. With the eight macros at
-16.72 x 84 = 1,404.5 um2 each (11,236 um2) and about 8,500 um2 of cells, the core is about
-(11,236 + 8,500) / 0.54 / 96 = 380 um long. The synthesized area sets the final length.
+The outline is a strip between the ISP guide path to the north and the ToF front end to the
+south, with the input pins on the west edge, the output pins on the east edge and no signal pins
+on the long edges. The figures below are those of the placement run of commit ``8265d60``, which
+the run record *First placement* describes.
 
-The macros stand upright (R0 or MY, never rotated) flush with the south core edge, so their M4
-pins on one long edge face a channel. From west to east: the input pins, loader, sequencer and
-reset synchronizer; the west cluster for banks 0 and 1; the lane region with the window gather,
-lanes, normalizers, snapshots and table copies; the east cluster for banks 2 and 3; the packer and
-the output pins. A cluster is ``a0 | ch0 | b0 a1 | ch1 | b1``: the two SRAMs of one bank face each
-other across a channel of at least 14 um that holds the bank's A/B muxes, the registers that
-drive the SRAM pins and the read data registers. Over the macros only M6 runs east-west, which
-is why the configuration stays in the lane region and the loader's write bus runs along the
-north band. No signal pins are placed on the long edges.
+=========================================  =========================
+Item                                       Placed (commit 8265d60)
+=========================================  =========================
+die                                        400.14 x 98.28 um
+core                                       395.82 x 96.12 um
+aspect ratio                               4.12
+synthesized cells                          51,353 (14,753 registers)
+utilization (cells, taps and macros)       54.2%
+bank channels                              16.0 um each
+end regions                                24.0 um each
+lane region                                150.1 um
+worst setup slack (SS, ideal clocks)       +58 ps
+=========================================  =========================
+
+Height
+~~~~~~
+
+The macros set the height. ``fakeram_256x128`` is 16.72 x 84 um with every signal pin on one long
+edge in M4, so the macros stand upright (R0 or MY, never rotated) flush with the south core edge.
+Above them we keep a 2 um halo and about 10 um of rows for the east-west buses, which gives
+84 + 2 + 10 = 96 um, rounded to 356 rows of 0.27 um (96.12 um). The band above the halo is then
+37 rows (about 10 um) over the full length. Margins of 2.16 um (40 sites) at the ends and 1.08 um
+(four rows) on the long edges give the die.
+
+Length
+~~~~~~
+
+The length follows from 54% utilization, counted as standard cells, taps and macros over the core
+area. The floorplan script reads the synthesized netlist, counts every flop at the size of the
+scan flop that replaces it, and solves for the length. For commit ``8265d60`` that is
+
+* cells 9,102.7 um2 and macros 11,235.8 um2 (eight of 1,404.5 um2),
+* (9,102.7 + 11,235.8) / (0.54 x 96.12) = 391.8 um without taps,
+* 395.82 um with the taps (one per 25 um in each row and four at the row ends, 0.029 um2 each).
+
+After placement, port buffers and repair, the placed area is 20,616 um2, or 54.2% of the core.
+From west to east the strip is divided as follows.
+
+=============  ========  ==================================================================
+Region         Length    Contents (as placed)
+=============  ========  ==================================================================
+west end       24.0 um   input pins and their buffers, reset synchronizer
+west cluster   98.9 um   banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader
+lane region    150.1 um  window gather, lanes, normalizers, sequencer, snapshots, packer
+east cluster   98.9 um   banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
+east end       24.0 um   output pins and their buffers
+=============  ========  ==================================================================
+
+A cluster is four macros and two channels, 4 x 16.72 + 2 x 16 = 98.88 um, and the lane region takes
+what the length leaves, 395.82 - 2 x 24 - 2 x 98.88 = 150.06 um. No region constraints are given
+to the placer. It puts the loader into the west cluster's channels and the row band above it, and
+the packer into the east part of the lane region, so the end regions hold little more than the
+port buffers. The configuration snapshots, the staged set and the lanes' table copies all land in
+the lane region.
+
+Bank channels
+~~~~~~~~~~~~~
+
+The two SRAMs of one bank face each other across a channel (``a`` in MY with its pins to the east,
+``b`` in R0 with its pins to the west), and ``b`` of one bank backs onto ``a`` of the next. The
+channel is meant for the bank's logic next to the SRAM pins:
+
+* write registers of both SRAMs, 2 x 134 (124 data, 8 address, enable and write),
+* read registers after the A/B mux, 124 for the lanes and 64 for the packer,
+* load selects and hit flags, 2 x 24.
+
+That is about 500 scan flops of 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um) and about 440 mux bits, some
+240 um2 in all. A 16 um channel keeps 12 um of rows between the two 2 um halos, 1,008 um2 over the
+macro height, so the bank logic fills about a quarter of it. The rest is left for the hold buffers
+on the SRAM inputs, the SRAM clock branches and the routing of 2 x 267 M4 pins. The floorplan check
+requires at least 14 um. As placed, the channels hold between 48 and 397 um2 of cells. The write
+registers of banks 0 to 2 sit in their own channels and most of bank 3's in ``ch2``, while most
+read registers sit at the west edge of the lane region.
+
+Tracks over the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 run north-south, so over a macro only M6 carries wires
+east and west. With the M6 pitch of 0.064 um from the technology LEF, a macro's 84 um hold about
+1,312 tracks. The core grid's M6 pairs (two 0.288 um straps every 5.4 um) cross the macros too, and with
+their 0.072 um spacing to wide metal the 16 pairs over a macro take 212 tracks, leaving about 1,100.
+The busiest cross-section is a cluster's lane-side macro. From the RTL's widths the wires that cross
+``b1`` are these:
+
+===============================================================  =====
+Bus                                                              Wires
+===============================================================  =====
+read data of banks 0 and 1 to the window gather                  248
+write-back words of lanes 0 and 1 to banks 0 and 1               248
+unload data of banks 0 and 1 to the packer                       128
+loader writes to banks 2 and 3 (data, address, bank, buffer)     136
+configuration words and tile events, loader and sequencer        74
+compute commands for banks 0 and 1                               21
+unload commands for banks 0 and 1                                12
+total                                                            867
+===============================================================  =====
+
+The two handshake returns and a few reset and scan wires come on top. That fills 79% of the free
+M6 tracks over ``b1``. The row band above the macros adds 252 M4 and
+163 M6 tracks at the same cross-section, so the cross-section as a whole is at about 57%. ``a2`` in
+the east cluster sees the mirror image, with the output stream in place of the configuration
+words, and comes to about 870. A copy of the configuration at the west end would add its 268 bits
+to this count, which is why the snapshots and table copies stay in the lane region. In the placed
+DEF, 812 nets have pins on both sides of ``b1`` and 832 on both sides of ``a2``.
 
 Power grid
 ----------
@@ -209,14 +394,20 @@ supply on each rail at the workload's power, with 3 mW per SRAM.
 Clock tree and scan
 -------------------
 
-The tree starts at the ``clk`` pin on the west edge. Each SRAM clock pin gets its own branch one
-buffer level above the leaves of its channel's registers, at least 20 ps early at FF, because the
-SRAM needs 50 ps of input hold (63 ps with the 10% derate and the hold uncertainty) and a flop's
-clock-to-output at FF does not cover it. The registers that drive SRAM pins are not SLVT.
+The tree starts at the ``clk`` pin on the west edge. The SRAM clock pins are taken off the net
+while the tree is built, and each then gets a buffer of its own, fed one level above the leaf
+buffer that clocks most of the registers driving its pins. The clock script moves that feed further
+up the tree until the SRAM's clock leads all of those registers by 25 ps at FF, or the root is
+reached, and reports the lead that each SRAM gets. The lead is needed because the SRAM asks for
+50 ps of input hold (63 ps with the 10% derate and the hold uncertainty), which a flop's
+clock-to-output at FF does not cover. The hold figures rest on the typical-only SRAM view and are
+estimates. No cell in the block is SLVT.
 
-Scan replaces every flop but the two reset synchronizer flops and forms eight chains stitched by
-placement from west to east, ``scan_in`` on the west edge and ``scan_out`` on the east. Clock gates
-take ``scan_en`` on their test enable, so gated registers shift.
+Scan replaces every flop but the two reset synchronizer flops. The flops are dealt into eight
+horizontal bands of equal count, and each band is chained west to east from its ``scan_in`` pin on
+the west edge to its ``scan_out`` pin on the east. In the placement of commit ``8265d60`` the chains
+hold 1,843 or 1,844 flops each. Clock gates take ``scan_en`` on their test enable, so gated
+registers shift.
 
 Verification
 ------------
