@@ -38,9 +38,11 @@ set_output_delay {*}$outside -min 0 $stream_out
 
 # Asynchronous reset
 # rst_n has no clock at the port and is sampled only by the first synchronizer flop, so its wire there is
-# bounded instead of budgeted. The zero input delay only gives the path a start clock for the bound below.
-# Hold is cut because the second flop absorbs a sample taken in the wrong cycle.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# bounded instead of budgeted. The zero input delay only gives the path a start clock for the bound below,
+# so it names the clock without a reference pin: measured from a register's clock arrival it would spend the
+# tree's latency out of the 300 ps bound. Hold is cut because the second flop absorbs a sample taken in the
+# wrong cycle.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set reset_capture [get_pins -hierarchical *sync1*/D]
 if {[llength $reset_capture] != 1} { error "expected one first synchronizer flop, found [llength $reset_capture]" }
 set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n] -to $reset_capture

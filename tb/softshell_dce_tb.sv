@@ -514,7 +514,8 @@ module softshell_dce_tb;
       else report($sformatf("output changed while stalled: valid %b data %h first %b last %b, held %h first %b last %b",
                             s_out_valid, s_out_data, s_out_first, s_out_last, hold_data, hold_first, hold_last));
     end
-    hold_pending = s_out_valid === 1'b1 && s_out_ready === 1'b0;
+    // before the power-up reset has acted the outputs are not defined, so nothing is held yet
+    hold_pending = reset_acted && s_out_valid === 1'b1 && s_out_ready === 1'b0;
     hold_data = s_out_data;
     hold_first = s_out_first;
     hold_last = s_out_last;
