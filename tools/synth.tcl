@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
-lassign $argv top file_list sdc out_dir
+# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR [STAGES_DIR]
+lassign $argv top file_list sdc out_dir stages_dir
 
 set platform $::env(PLATFORM_DIR)
 set vt_list [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : "L R"}]
@@ -43,7 +43,12 @@ read_rtl -top $top {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# Inner stages guide the equivalence check and leave the netlist as it is
+if {$stages_dir ne ""} {
+    synthesize -stages $stages_dir
+} else {
+    synthesize
+}
 report_results
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells_by_module.txt
