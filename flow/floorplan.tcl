@@ -68,17 +68,20 @@ proc find_macro {name} {
 }
 proc snap {value} {
     global site_width
-    expr {round($value / $site_width) * $site_width}
+    expr {ceil($value / $site_width - 1e-6) * $site_width}
 }
 set macro_width [expr {double([[$db findMaster $macro_master] getWidth]) / $dbu}]
 proc place_cluster {west names} {
-    global core_margin_y bank_channel macro_width
+    global core_margin_y bank_channel macro_width site_width
     lassign $names first_a first_b second_a second_b
-    # Each bank's a and b face each other across its channel, pins inward; b of one bank backs onto a of the next.
+    # Each bank's a and b face each other across its channel, pins inward. b of one bank backs onto a of the
+    # next one site apart, because their M4 supply rails need 24 nm where abutting macros would leave 20 nm.
     set x $west
     set across [expr {$macro_width + $bank_channel}]
-    foreach {name orient step} [list $first_a MY $across $first_b R0 $macro_width $second_a MY $across $second_b R0 $macro_width] {
-        place_macro -macro_name [[find_macro $name] getName] -location [list [snap $x] $core_margin_y] -orientation $orient -exact
+    set back [expr {$macro_width + $site_width}]
+    foreach {name orient step} [list $first_a MY $across $first_b R0 $back $second_a MY $across $second_b R0 $back] {
+        set x [snap $x]
+        place_macro -macro_name [[find_macro $name] getName] -location [list $x $core_margin_y] -orientation $orient -exact
         set x [expr {$x + $step}]
     }
 }

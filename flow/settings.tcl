@@ -10,7 +10,8 @@ set macro_master fakeram_256x128
 set target_utilization 0.54
 set core_height 96.0
 set core_margin_x 2.16
-set core_margin_y 1.08
+# On the 0.27 um row grid and the 48 nm M4 track grid, so the macros' pins, flush south, lie on tracks
+set core_margin_y 2.16
 set tap_distance 25.0
 set macro_halo 2.0
 set bank_channel 16.0
@@ -23,6 +24,8 @@ set pin_layer_vertical M5
 # Routing layers
 set signal_layer_low M2
 set signal_layer_high M7
+set clock_layer_low M4
+set route_adjustment 0.25
 
 # Power grid
 set rail_width 0.018
@@ -45,6 +48,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+set hold_margin 20
 
 # Scan
 set scan_chains 8

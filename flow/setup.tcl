@@ -24,3 +24,6 @@ foreach {corner tag} {ss SS ff FF} {
     # The SRAM has a typical view only, so both corners read it and the SDC derates it.
     read_liberty -corner $corner $platform/lib/NLDM/${macro_master}.lib
 }
+
+# Repair keeps to the cells that synthesis was given
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -1,0 +1,44 @@
+# Final database, parasitics and routed timing at both corners
+source flow/setup.tcl
+source flow/report_stage.tcl
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, and a drop analysis on this database stops without it. The
+# values are the extraction rules'. Both layers carry only the grid.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Database and DEF go out before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/final.def
+
+# Router's own check on the final database
+file mkdir $build_dir/reports
+drt::check_drc -output_file $build_dir/reports/6_drc.rpt
+set handle [open $build_dir/reports/6_drc.rpt]
+puts "router violations: [regexp -all -line {^violation type} [read $handle]]"
+close $handle
+
+# Parasitics
+# The kit has one set of RC rules, so one extraction serves both corners. Each corner reads it by name,
+# or the fast corner's hold comes out a few ps off.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+write_spef $build_dir/final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+
+# Routed timing
+report_stage 6_final
+set timing_report $build_dir/reports/6_final_timing.txt
+report_checks -path_delay max -scene ss -group_path_count 20 -format end > $timing_report
+report_checks -path_delay min -scene ff -group_path_count 20 -format end >> $timing_report
+report_checks -path_delay max -scene ss -fields {fanout cap slew} >> $timing_report
+report_checks -path_delay min -scene ff >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_clock_skew >> $timing_report
+report_clock_latency >> $timing_report
