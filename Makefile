@@ -18,7 +18,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc 
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan place ci-flow early clean-build FORCE
+.PHONY: synth floorplan place cts route final views clock-report signoff ci-flow early clean-build FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
@@ -55,6 +55,97 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/3_place.log flow/place.tcl > /dev/null \
 		|| { tail -20 $(BUILD_DIR)/3_place.log; exit 1; }
 
+# Clock tree, routing, final layout and hand-off views
+CTS_INPUTS = $(BUILD_DIR)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/report_stage.tcl
+GRT_INPUTS = $(BUILD_DIR)/4_cts.def $(FLOW_COMMON) flow/global_route.tcl flow/report_stage.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.def $(FLOW_COMMON) flow/route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_2_route.def $(FLOW_COMMON) flow/finish.tcl flow/report_stage.tcl
+VIEWS = $(addprefix $(BUILD_DIR)/views/$(DESIGN_TOP),.gds .lef .v .sdc .spef _ss.lib _ff.lib)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_full
+
+cts: $(BUILD_DIR)/4_cts.def
+route: $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/images/congestion.png
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/images/layout.png
+views: $(VIEWS)
+clock-report: $(BUILD_DIR)/reports/clock.txt
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(DESIGN_TOP))
+
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.def FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(DESIGN_TOP))
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(DESIGN_TOP))
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_2_route.def FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(DESIGN_TOP))
+
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.def flow/gds_merge.py,$(PLATFORM_DIR) $(SYNTH_VT))
+
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(FLOW_COMMON) flow/views.tcl flow/timing_view.tcl,$(DESIGN_TOP))
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/cts.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/4_cts.log; exit 1; }
+
+$(BUILD_DIR)/5_1_grt.def: $(BUILD_DIR)/grt.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/5_1_grt.log flow/global_route.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/5_1_grt.log; exit 1; }
+
+$(BUILD_DIR)/images/congestion.png: $(BUILD_DIR)/5_1_grt.def flow/congestion_image.tcl
+	$(IMAGE_RUN) flow/congestion_image.tcl > $(BUILD_DIR)/5_1_congestion_image.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/5_1_congestion_image.log; exit 1; }
+
+$(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/route.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/5_2_route.log flow/route.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/5_2_route.log; exit 1; }
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/6_final.log flow/finish.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/6_final.log; exit 1; }
+
+# The platform's layer map and cell layouts are read where they lie.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	$(GDS_PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,$(SYNTH_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		$(foreach vt,$(SYNTH_VT),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--empty fakeram_256x128 --top $(DESIGN_TOP) $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/6_gds.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/6_gds.log; exit 1; }
+
+$(BUILD_DIR)/images/layout.png: $(BUILD_DIR)/final.def flow/layout_image.tcl
+	$(IMAGE_RUN) flow/layout_image.tcl > $(BUILD_DIR)/6_layout_image.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/6_layout_image.log; exit 1; }
+
+$(BUILD_DIR)/reports/clock.txt: $(BUILD_DIR)/final.def flow/clock_report.tcl
+	CLOCK_SPEF=$(BUILD_DIR)/final.spef $(PNR_RUN) -log $(BUILD_DIR)/6_clock_report.log flow/clock_report.tcl > /dev/null \
+		|| { grep -E '^FAIL' $(BUILD_DIR)/6_clock_report.log; exit 1; }
+
+# One corner a session for the Liberty views
+$(VIEWS) &: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/final.gds
+	$(PNR_RUN) -log $(BUILD_DIR)/7_views.log flow/views.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/7_views.log; exit 1; }
+	for corner in ss ff; do \
+		VIEW_CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/7_view_$$corner.log flow/timing_view.tcl > /dev/null \
+			|| { tail -20 $(BUILD_DIR)/7_view_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN_TOP).gds
+	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/$(DESIGN_TOP).spef
+
+# Sign-off: everything again from a clean checkout to GDS, then one whole run and the project's own checks.
+# The checks run even when the sign-off run fails, and the target fails if either does.
+signoff:
+	$(MAKE) clean-build
+	$(MAKE) route final views
+	status=0; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks clock-report || status=1; \
+	exit $$status
+
 # CI: through global placement, failing on unconstrained ends, constraints that match nothing,
 # illegal macros, open supplies and misses of the floorplan and scan targets
 ci-flow: $(BUILD_DIR)/3_place.def
@@ -72,3 +163,41 @@ clean-build:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Equivalence of the placed, stitched and repaired netlist with the RTL, in functional mode
+EQUIV_DIR ?= build/equiv
+
+.PHONY: equiv
+equiv: $(BUILD_DIR)/3_place.def
+	@mkdir -p $(EQUIV_DIR)
+	EQUIV_DIR=$(EQUIV_DIR) $(PNR_RUN) -log $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null \
+		|| { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	$(EQUIV_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR)/synth.v \
+		$(EQUIV_DIR)/3_place_func.v $(EQUIV_DIR)
+
+# Continuous integration: model, cases, lane bench, sign-off of the bench with coverage and mutants, the flow
+# through global placement, equivalence of its netlist, the early sign-off and the register fanout after placement
+CI_OUT ?= build/signoff/ci
+
+.PHONY: ci model-test cases-check lane-bench bench-signoff
+
+ci: model-test cases-check lane-bench bench-signoff ci-flow equiv early fanout
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases-check:
+	rm -rf build/cases_check
+	$(PYTHON) tests/gen_cases.py build/cases_check > /dev/null
+	diff -r build/cases_check tests/cases
+
+lane-bench:
+	@mkdir -p build/lane_bench
+	$(PYTHON) tests/unit/gen_lane_vectors.py --output build/lane_bench/lane_vectors.hex
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module dce_pixel_lane_tb -Mdir build/lane_bench/obj \
+		rtl/dce_normalizer.sv rtl/dce_pixel_lane.sv tests/unit/dce_pixel_lane_tb.sv > build/lane_bench/build.log 2>&1 \
+		|| { tail -20 build/lane_bench/build.log; exit 1; }
+	build/lane_bench/obj/Vdce_pixel_lane_tb +vectors=build/lane_bench/lane_vectors.hex
+
+bench-signoff:
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j $(THREADS)

@@ -593,6 +593,10 @@ def summary(name, beats, expected, info):
 
 
 def main():
+    # an optional folder in place of tests/cases, to check that the committed cases are current
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = Path(sys.argv[1])
     CASES.mkdir(parents=True, exist_ok=True)
     for name, builder in CASE_BUILDERS.items():
         beats, expected, info = builder()
