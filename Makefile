@@ -181,7 +181,18 @@ CI_OUT ?= build/signoff/ci
 
 .PHONY: ci model-test cases-check lane-bench bench-signoff
 
-ci: model-test cases-check lane-bench bench-signoff ci-flow equiv early fanout
+CI_STEPS = model-test cases-check lane-bench bench-signoff ci-flow equiv early fanout
+
+# Every step runs even after a failure, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
