@@ -421,3 +421,12 @@ layout, power, IR drop, DRC and LVS. The project's own scripts cover the scan sh
 chain, a four-state reset simulation, read-to-write-back latency, register fanout after placement,
 the SLVT share, utilization, pin sides, macro orientation, keep-outs, routing layers, skew and
 insertion.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``5cca401``, after the fanout work and the removal of registers that
+drove nothing, once a whole sign-off run had passed the bench, coverage, mutants, equivalence and
+gate-level simulation on it. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and goes through the same review as the plan. Coverage runs in CI from
+the freeze on.

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is setup at SS and hold at
+FF, in ps, from the flow's own timing unless the stage says sign-off. Placement figures use ideal
+clocks and placement wires. Overflow counts gcell edges over the real track capacity after global
+routing, DRC the router's markers after detailed routing. Area is the standard-cell area without
+macros, fill or taps, in um2. Runs route-1 and signoff-1 were made on commit 75cd4f9 with the two
+floorplan changes that commit b7b3256 then took in (macros on the M4 track grid and one site
+between back-to-back macros), because without them detailed routing could not reach the SRAM pins.
+
+==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
+Run             Commit   Stage reached        WNS       TNS     Hold FF   Overflow  DRC    Area    Record
+==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
+synth-lane      bcb0dfc  synthesis, one lane  +135      0       -         -         -      1,953   Trial synthesis
+synth-1         078094a  synthesis            -148      -       -         -         -      6,146   Trial synthesis
+place-1         624218a  placement            -123      -864    -         -         -      -       First placement
+place-2         042e54d  placement, repair    +27       0       -         -         -      8,505   First placement
+place-3         23a4dd9  placement, repair    +26       0       -         -         -      9,057   Register fanout
+place-4         8265d60  placement, repair    +58       0       -         -         -      9,380   Register fanout
+route-1         75cd4f9  routed, extracted    +34       0       +2.9      0         0      -       Clock tree and routing
+signoff-1       75cd4f9  whole sign-off       +33       0       +4.9      0         0      -       First sign-off runs
+route-2         b7b3256  routed, extracted    -         0       -5.0      0         0      -       Clock tree and routing
+route-3         b7b3256  routed, extracted    +29       0       +2.6      0         0      9,874   Clock tree and routing
+signoff-2       6018599  whole sign-off       +38.7     0       -0.9      0         0      9,874   First sign-off runs
+==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
