@@ -59,12 +59,15 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 CTS_INPUTS = $(BUILD_DIR)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/report_stage.tcl
 GRT_INPUTS = $(BUILD_DIR)/4_cts.def $(FLOW_COMMON) flow/global_route.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.def $(FLOW_COMMON) flow/route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_2_route.def $(FLOW_COMMON) flow/finish.tcl flow/report_stage.tcl
+ECO_INPUTS = $(BUILD_DIR)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl flow/report_stage.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.def $(FLOW_COMMON) flow/finish.tcl flow/report_stage.tcl
 VIEWS = $(addprefix $(BUILD_DIR)/views/$(DESIGN_TOP),.gds .lef .v .sdc .spef _ss.lib _ff.lib)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)_full
 
 cts: $(BUILD_DIR)/4_cts.def
 route: $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/images/congestion.png
+.PHONY: eco
+eco: $(BUILD_DIR)/5_3_eco.def
 final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/images/layout.png
 views: $(VIEWS)
 clock-report: $(BUILD_DIR)/reports/clock.txt
@@ -78,7 +81,10 @@ $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.def FORCE
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(DESIGN_TOP))
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_2_route.def FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.def FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(DESIGN_TOP))
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_eco.def FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(DESIGN_TOP))
 
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def FORCE
@@ -102,6 +108,10 @@ $(BUILD_DIR)/images/congestion.png: $(BUILD_DIR)/5_1_grt.def flow/congestion_ima
 $(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/route.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/5_2_route.log flow/route.tcl > /dev/null \
 		|| { tail -20 $(BUILD_DIR)/5_2_route.log; exit 1; }
+
+$(BUILD_DIR)/5_3_eco.def: $(BUILD_DIR)/eco.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/5_3_eco.log flow/eco.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/5_3_eco.log; exit 1; }
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_final.log flow/finish.tcl > /dev/null \
@@ -142,7 +152,7 @@ signoff:
 	$(MAKE) clean-build
 	$(MAKE) route final views
 	status=0; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks clock-report || status=1; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # Final database, parasitics and routed timing at both corners
 source flow/setup.tcl
 source flow/report_stage.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

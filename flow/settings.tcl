@@ -53,3 +53,8 @@ set hold_margin 20
 # Scan
 set scan_chains 8
 set reset_sync_instance *reset_sync
+
+# Timing ECO
+# On the routed layout, sign-off read hold at FF up to 6.3 ps worse than the flow (0.8 ps on average over the
+# ends under 30 ps), the worst on input ports, whose budget it counts from the FF clock arrival alone.
+set eco_hold_margin 8
