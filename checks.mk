@@ -109,3 +109,9 @@ fanout: $(BUILD_DIR)/3_place.def scripts/check_fanout.tcl
 		openroad -exit -no_init scripts/check_fanout.tcl > $(CHECK_DIR)/fanout.log 2>&1 \
 		|| { grep -E '^fanout|rror' $(CHECK_DIR)/fanout.log || tail -20 $(CHECK_DIR)/fanout.log; exit 1; }
 	@grep '^fanout' $(CHECK_DIR)/fanout.log
+
+# One run of the testbench in the four-state simulator, e.g. make bench-sim TEST="+test=reset_load"
+TEST ?= +test=workload
+.PHONY: bench-sim
+bench-sim:
+	$(SIM_RUN) -f tb/softshell_dce_tb.f $(SIM_TOP) softshell_dce_tb $(TEST) +period_ns=1

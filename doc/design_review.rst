@@ -21,8 +21,8 @@ fix now in the specification, and the test or run that covers it.
      - high
      - Every pass is a Jacobi step. The window gather keeps lane 1's row depth and confidence as
        read (32 x 64 bits) and gives it to lane 0 in the next stripe.
-     - Model tests ``test_swept_order_equals_jacobi`` and ``test_interior_isolated_from_tile_edge``;
-       the bench compares the RTL with the model.
+     - Model tests ``test_swept_order_equals_jacobi`` and ``test_interior_isolated_from_tile_edge``,
+       and the bench compares the RTL with the model.
    * - DR-2
      - The platform's ``fakeram_256x128`` model ORs a write into the old word, so a depth falling
        from 0x000C8 to 0x000B4 was stored as 0x000FC.
@@ -42,7 +42,7 @@ fix now in the specification, and the test or run that covers it.
      - medium
      - With ``LANES = 1`` a stripe is one row, so the two-cycle column schedule and L = 19 stay. The
        throughput target is then missed and listed.
-     - Model test for the one-lane order; a ``LANES = 1`` build measured for L.
+     - Model test for the one-lane order, and a ``LANES = 1`` build measured for L.
    * - DR-5
      - ``in_ready`` and ``out_valid`` came from flops with a synchronous reset, so a beat was taken
        at the edge after ``rst_n`` fell and lost.
@@ -57,11 +57,11 @@ fix now in the specification, and the test or run that covers it.
      - Every clock gate enable is ORed with the synchronized reset.
      - Four-state reset simulation: no X on control outputs, valid bits, ``ce_in`` or ``we_in``.
    * - DR-7
-     - The SRAM needs 63 ps of input hold with derate and uncertainty; a flop's clock-to-output at
+     - The SRAM needs 63 ps of input hold with derate and uncertainty, and a flop's clock-to-output at
        FF (37 to 56 ps) does not cover it on a shared leaf net.
      - medium
      - Each SRAM clock pin gets its own branch one level above its channel's leaves, at least
-       20 ps early at FF; drivers of SRAM pins are not SLVT; about 1,100 hold cells are budgeted.
+       20 ps early at FF. Drivers of SRAM pins are not SLVT, and about 1,100 hold cells are budgeted.
      - The clock script's SRAM offsets at FF and hold at FF in sign-off (estimates, typical-only
        SRAM view).
    * - DR-8
@@ -69,10 +69,10 @@ fix now in the specification, and the test or run that covers it.
        little for the loader bus.
      - medium
      - The core height is set by the macros at 96 um and the length by the utilization.
-     - The floorplan script derives the outline from the synthesized area; the CI floorplan check.
+     - The floorplan script derives the outline from the synthesized area, and the CI floorplan check holds it.
    * - DR-9
      - Only M6 runs east-west over the macros. About 600 wires cross a cluster's lane-side macro on
-       70% of its M6 tracks; a copy of the configuration there would exceed 100%.
+       70% of its M6 tracks, and a copy of the configuration there would exceed 100%.
      - low
      - Configuration snapshots and table copies sit in the lane region.
      - The global-route congestion map at the cluster edges.
@@ -95,7 +95,7 @@ fix now in the specification, and the test or run that covers it.
      - high
      - Four neighbor taps only. S = 0 leaves the pixel unchanged, which keeps an isolated valid
        pixel.
-     - Model tests ``test_four_neighbors_only`` and ``test_zero_weight_keeps_pixel``; the bench.
+     - Model tests ``test_four_neighbors_only`` and ``test_zero_weight_keeps_pixel``, and the bench.
    * - DR-13
      - The synchronizer cleared at once when ``rst_n`` fell, so ``in_ready`` and ``out_valid`` could
        fall inside a neighbor's input delay, 50 ps before an edge, and a neighbor could see half a
@@ -103,10 +103,10 @@ fix now in the specification, and the test or run that covers it.
      - medium
      - ``rst_n`` passes as data through both synchronizer flops, so assertion and release are
        clocked, and the handshake outputs change only on clock edges.
-     - Bench run with ``rst_n`` falling mid-cycle; timing of both outputs from flops.
+     - Bench run with ``rst_n`` falling mid-cycle, and output timing of both from their flops.
    * - DR-14
      - After a reset in mid-unload the next tile began with an ordinary beat, so a receiver that
        counts 672 beats or waits for ``out_last`` placed a good tile at wrong addresses.
      - medium
-     - New output ``out_first`` on the first beat of each tile; a receiver restarts on it.
+     - New output ``out_first`` on the first beat of each tile, on which a receiver restarts.
      - Bench run that resets in mid-unload and checks ``out_first`` on the next tile.

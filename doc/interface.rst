@@ -50,7 +50,7 @@ Bits    Field       Format
 19:10   Cb          guide blue difference, unsigned 10 bits
 29:20   Cr          guide red difference, unsigned 10 bits
 49:30   depth       unsigned 16.4 fixed point, in mm (one LSB is 1/16 mm)
-61:50   confidence  unsigned 0.12 fixed point; zero marks a hole
+61:50   confidence  unsigned 0.12 fixed point, zero marks a hole
 ======  ==========  ===================================================================
 
 Input beats
@@ -166,8 +166,8 @@ configuration word and tile start                 stream order decides (see Conf
 tile start while a tile is incomplete             the partial tile is dropped, the new one starts
 tile start while no buffer is free                ``in_ready`` falls, the beat waits
 loading, computing and unloading of one buffer    never at once: a buffer is in one state at a time
-read and write-back of one word                   the read comes first; the write-back follows 19 cycles later
+read and write-back of one word                   the read comes first, the write-back 19 cycles later
 two lanes and the row above                       every pass sees only values from before the pass
-``rst_n`` falls with a beat pending               see Reset; no transfer from edge k+4 on
-``out_ready`` low on the last beat                ``out_last`` holds until taken; the next tile waits
+``rst_n`` falls with a beat pending               no transfer from edge k+4 on (see Reset)
+``out_ready`` low on the last beat                ``out_last`` holds until taken, the next tile waits
 ================================================  ===========================================================
