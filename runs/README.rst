@@ -23,4 +23,6 @@ signoff-1       75cd4f9  whole sign-off       +33       0       +4.9      0     
 route-2         b7b3256  routed, extracted    -         0       -5.0      0         0      -       Clock tree and routing
 route-3         b7b3256  routed, extracted    +29       0       +2.6      0         0      9,874   Clock tree and routing
 signoff-2       6018599  whole sign-off       +38.7     0       -0.9      0         0      9,874   First sign-off runs
+eco-1           1bdeaa6  ECO, routed          +29       0       +8.4      0         0      9,874   Hold ECO on the routed database
+release-1       1bdeaa6  sign-off, PASS       +38.7     0       +4.9      0         0      9,874   Sign-off from a clean checkout
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
