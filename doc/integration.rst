@@ -31,27 +31,25 @@ is given by ``constraints/shift.sdc`` in the repository and has no Liberty view 
 Outline and pins
 ----------------
 
-The figures are those of the placement run of commit ``8265d60`` (run record *First placement*).
+The figures are those of the sign-off run of commit ``1bdeaa6`` (run record *Sign-off from a clean checkout*).
 The length follows the synthesized area, so it moves by a few um when the RTL changes.
 
 =====================  ==================================================
 Item                   Value
 =====================  ==================================================
-die                    400.14 x 98.28 um
-core                   395.82 x 96.12 um, 2.16 um margin east and west,
-                       1.08 um north and south
+die                    400.14 x 100.44 um
+core                   395.82 x 96.12 um, 2.16 um margin on every side
 signal pins            217, on M4
-west edge              every input: ``clk``, ``rst_n``, ``in_valid``,
-                       ``in_data``, ``out_ready``, ``scan_en``, ``scan_in``
-east edge              every output: ``in_ready``, ``out_valid``,
-                       ``out_data``, ``out_first``, ``out_last``,
-                       ``scan_out``
+west edge              ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,
+                       ``in_data``, ``scan_en``, ``scan_in``
+east edge              ``out_valid``, ``out_ready``, ``out_data``,
+                       ``out_first``, ``out_last``, ``scan_out``
 north and south edges  no signal pins
 =====================  ==================================================
 
-Pins are placed by direction, so the two handshake returns sit on the far edge from their stream.
-``out_ready`` enters on the west edge and ``in_ready`` leaves on the east edge, and the top must
-route each across the length of the block to its neighbor. The block uses M1 to M7 for signals and
+Each stream's pins, both directions of its handshake included, face its neighbor: the input stream
+the registration unit to the west, the output stream the write DMA to the east. The block uses M1 to
+M7 for signals and
 M8 and M9 for its grid, and the abstract obstructs every layer it uses, so top-level wires pass
 around the block.
 
@@ -83,7 +81,7 @@ shift  5.0 ns  high             scan shift at the tester's rate
 ``scan_en`` must be held low in operation. It also drives the test enable of every clock gate, so
 with it high every register shifts. Scan covers every flop but the two reset synchronizer flops,
 in eight chains from ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge. In
-the placement of commit ``8265d60`` the chains hold 1,843 or 1,844 flops each. The netlist view
+the placement of commit ``1bdeaa6`` the chains hold 1,843 or 1,844 flops each. The netlist view
 gives the order.
 
 Reset
@@ -115,10 +113,8 @@ clock uncertainty            30 ps setup, 8 ps hold
 ===========================  =========================================================
 
 The 400 ps assume that the registration unit abuts the west end, and the 450 ps that the write
-DMA lies past the east neighbor. Because the handshake returns leave on the far edge, the top's wire
-that carries ``in_ready`` from the east edge back to the registration unit, and ``out_ready`` from
-the write DMA's side to the west edge, falls inside those budgets. The specification, section Port budgets, gives how much of the
-cycle is left inside the block and the slack of the longest port paths.
+DMA lies past the east neighbor. The specification, section Port budgets, gives how much of the
+cycle is left inside the block.
 
 Streams
 -------

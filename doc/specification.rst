@@ -225,7 +225,7 @@ each copy feeding one group of loads and set one or two cycles ahead where timin
 * The reset reaches its loads through the two-level tree above, at most 20 leaves per first-level
   copy.
 
-In the placed design of commit ``8265d60`` the worst register drives 20 sinks and none drives more
+In the placed design of commit ``1bdeaa6`` the worst register drives 20 sinks and none drives more
 than 24. The copies cost about 2,800 registers. The run record *Register fanout* gives the counts
 before and after.
 
@@ -262,34 +262,33 @@ lies past the east neighbor, so the outputs give up 450 ps. What is left to the 
 Both count from the mean clock arrival at the block's registers, so the tree's insertion delay
 costs the block nothing. Skew still counts, because an input register clocked early or an output
 register clocked late loses the difference. The
-minimum delays are zero on both sides. The pins are placed by direction, so the handshake returns
-cross the block. ``out_ready`` enters on the west edge and reaches the packer in the east part of
-the lane region, and ``in_ready`` leaves the loader for the east edge. These two are the longest
-port paths. Timed on the placed DEF of commit ``8265d60`` with ideal clocks and placement wires,
-``out_ready`` arrives at the packer's queue count at 847 ps with 84 ps of slack, and ``in_ready``
-reaches its pin 439 ps after the clock with 81 ps of slack. The data ports have 344 ps (input) and
-144 ps (output) of slack.
+minimum delays are zero on both sides. Each stream's pins, both directions of its handshake
+included, sit on the edge that faces its neighbor, so ``in_ready`` leaves on the west edge and
+``out_ready`` enters on the east edge. In the sign-off run of commit ``1bdeaa6`` every port path
+met its budget at every corner, and the registers on port paths lay within 29.4 ps of the mean
+clock arrival, against the 30 ps that the sign-off command allows on ASAP7.
 
 Floorplan
 ---------
 
 The outline is a strip between the ISP guide path to the north and the ToF front end to the
 south, with the input pins on the west edge, the output pins on the east edge and no signal pins
-on the long edges. The figures below are those of the placement run of commit ``8265d60``, which
-the run record *First placement* describes.
+on the long edges. The figures below are those of the placement in the sign-off run of commit
+``1bdeaa6`` (the run record *Sign-off from a clean checkout*). The figures of earlier placements are
+in the run record *First placement*.
 
 =========================================  =========================
-Item                                       Placed (commit 8265d60)
+Item                                       Placed (commit 1bdeaa6)
 =========================================  =========================
-die                                        400.14 x 98.28 um
+die                                        400.14 x 100.44 um
 core                                       395.82 x 96.12 um
 aspect ratio                               4.12
-synthesized cells                          51,353 (14,753 registers)
-utilization (cells, taps and macros)       54.2%
+synthesized cells                          51,345 (14,753 registers)
+utilization (cells, taps and macros)       54.8%
 bank channels                              16.0 um each
 end regions                                24.0 um each
-lane region                                150.1 um
-worst setup slack (SS, ideal clocks)       +58 ps
+lane region                                150.0 um
+worst setup slack (SS, ideal clocks)       +33 ps
 =========================================  =========================
 
 Height
@@ -299,35 +298,39 @@ The macros set the height. ``fakeram_256x128`` is 16.72 x 84 um with every signa
 edge in M4, so the macros stand upright (R0 or MY, never rotated) flush with the south core edge.
 Above them we keep a 2 um halo and about 10 um of rows for the east-west buses, which gives
 84 + 2 + 10 = 96 um, rounded to 356 rows of 0.27 um (96.12 um). The band above the halo is then
-37 rows (about 10 um) over the full length. Margins of 2.16 um (40 sites) at the ends and 1.08 um
-(four rows) on the long edges give the die.
+37 rows (about 10 um) over the full length. Margins of 2.16 um on every side give the die. On the
+long edges that is eight rows, which also puts the macros, flush with the core edge, on the 48 nm
+M4 track grid, so that the router reaches every SRAM pin. At 1.08 um it found no access to any of
+them.
 
 Length
 ~~~~~~
 
 The length follows from 54% utilization, counted as standard cells, taps and macros over the core
 area. The floorplan script reads the synthesized netlist, counts every flop at the size of the
-scan flop that replaces it, and solves for the length. For commit ``8265d60`` that is
+scan flop that replaces it, and solves for the length. For commit ``1bdeaa6`` that is
 
 * cells 9,102.7 um2 and macros 11,235.8 um2 (eight of 1,404.5 um2),
 * (9,102.7 + 11,235.8) / (0.54 x 96.12) = 391.8 um without taps,
 * 395.82 um with the taps (one per 25 um in each row and four at the row ends, 0.029 um2 each).
 
-After placement, port buffers and repair, the placed area is 20,616 um2, or 54.2% of the core.
+After placement, port buffers and repair, the placed area is 20,837 um2, or 54.8% of the core.
 From west to east the strip is divided as follows.
 
 =============  ========  ==================================================================
 Region         Length    Contents (as placed)
 =============  ========  ==================================================================
 west end       24.0 um   input pins and their buffers, reset synchronizer
-west cluster   98.9 um   banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader
-lane region    150.1 um  window gather, lanes, normalizers, sequencer, snapshots, packer
-east cluster   98.9 um   banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
+west cluster   99.0 um   banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader
+lane region    150.0 um  window gather, lanes, normalizers, sequencer, snapshots, packer
+east cluster   99.0 um   banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
 east end       24.0 um   output pins and their buffers
 =============  ========  ==================================================================
 
-A cluster is four macros and two channels, 4 x 16.72 + 2 x 16 = 98.88 um, and the lane region takes
-what the length leaves, 395.82 - 2 x 24 - 2 x 98.88 = 150.06 um. No region constraints are given
+A cluster is four macros, two channels and a gap of one site or two between the back-to-back macros
+(``b0`` and ``a1``), 4 x 16.72 + 2 x 16 + 0.07 = 98.95 um, because their M4 supply rails need
+24 nm where abutting macros would leave 20 nm. The lane region takes what the length leaves,
+395.82 - 2 x 24 - 2 x 98.95 = 149.9 um. No region constraints are given
 to the placer. It puts the loader into the west cluster's channels and the row band above it, and
 the packer into the east part of the lane region, so the end regions hold little more than the
 port buffers. The configuration snapshots, the staged set and the lanes' table copies all land in
@@ -348,7 +351,8 @@ That is about 500 scan flops of 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um) and about 
 240 um2 in all. A 16 um channel keeps 12 um of rows between the two 2 um halos, 1,008 um2 over the
 macro height, so the bank logic fills about a quarter of it. The rest is left for the hold buffers
 on the SRAM inputs, the SRAM clock branches and the routing of 2 x 267 M4 pins. The floorplan check
-requires at least 14 um. As placed, the channels hold between 48 and 397 um2 of cells. The write
+requires at least 14 um. In the placement of commit ``8265d60`` the channels held between 48 and
+397 um2 of cells. The write
 registers of banks 0 to 2 sit in their own channels and most of bank 3's in ``ch2``, while most
 read registers sit at the west edge of the lane region.
 
@@ -375,13 +379,14 @@ unload commands for banks 0 and 1                                12
 total                                                            867
 ===============================================================  =====
 
-The two handshake returns and a few reset and scan wires come on top. That fills 79% of the free
+A few reset and scan wires come on top. That fills 79% of the free
 M6 tracks over ``b1``. The row band above the macros adds 252 M4 and
 163 M6 tracks at the same cross-section, so the cross-section as a whole is at about 57%. ``a2`` in
 the east cluster sees the mirror image, with the output stream in place of the configuration
 words, and comes to about 870. A copy of the configuration at the west end would add its 268 bits
 to this count, which is why the snapshots and table copies stay in the lane region. In the placed
-DEF, 812 nets have pins on both sides of ``b1`` and 832 on both sides of ``a2``.
+DEF of commit ``8265d60``, 812 nets had pins on both sides of ``b1`` and 832 on both sides of
+``a2``.
 
 Power grid
 ----------
@@ -405,7 +410,7 @@ estimates. No cell in the block is SLVT.
 
 Scan replaces every flop but the two reset synchronizer flops. The flops are dealt into eight
 horizontal bands of equal count, and each band is chained west to east from its ``scan_in`` pin on
-the west edge to its ``scan_out`` pin on the east. In the placement of commit ``8265d60`` the chains
+the west edge to its ``scan_out`` pin on the east. In the placement of commit ``1bdeaa6`` the chains
 hold 1,843 or 1,844 flops each. Clock gates take ``scan_en`` on their test enable, so gated
 registers shift.
 
