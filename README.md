@@ -65,7 +65,7 @@ What is open or qualified:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks of the layout (floorplan, fanout, Vt share, scan chains) |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configuration and locked limits (a `pending` list holds open items when there are any) |
 | `runs/` | table of runs, run records, pictures and sign-off figures |
 | `tools/` | the synthesis, layout, simulation and equivalence tools, their versions and commands |
 
