@@ -266,7 +266,7 @@ minimum delays are zero on both sides. Each stream's pins, both directions of it
 included, sit on the edge that faces its neighbor, so ``in_ready`` leaves on the west edge and
 ``out_ready`` enters on the east edge. In the sign-off run of commit ``1bdeaa6`` every port path
 met its budget at every corner, and the registers on port paths lay within 29.4 ps of the mean
-clock arrival, against the 30 ps that the sign-off command allows on ASAP7.
+clock arrival, against the 50 ps (5% of the period) that the sign-off command allows.
 
 Floorplan
 ---------

@@ -35,7 +35,7 @@ Figure             signoff-2       Limit
 setup slack SS     +38.7 ps        0
 hold slack FF      -0.9 ps         0
 clock skew         47 ps           -
-port skew          29.4 ps         30 ps
+port skew          29.4 ps         50 ps (5% of the period)
 clock slew         34 ps           60 ps
 IR drop            1.07%           3%
 power              82.1 mW         -

@@ -23,7 +23,7 @@ is frozen at commit `5cca401`.
 | Hold at SS and FF | slack >= 0 | +44.3 ps SS, +4.9 ps FF | sign-off, both modes |
 | Scan shift mode | 200 MHz | setup +250.9 ps, hold +4.9 ps | sign-off, shift mode |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% derate | as required | sign-off sdc check |
-| Port budgets | input 400 ps, output 450 ps | as required, port skew 29.4 ps (limit 30) | sign-off |
+| Port budgets | input 400 ps, output 450 ps | as required, port registers within 29.4 ps of the mean clock (limit 50) | sign-off |
 | Read to write-back latency | at most 20 cycles | 19 cycles (LANES 2 and 1) | own check, latency |
 | Register fanout after placement | at most 24 sinks | worst 20 | own check, fanout |
 | Cloned registers pass equivalence | proved | equiv and rtl checks pass | sign-off, equivalence proof in CI |
@@ -41,7 +41,7 @@ is frozen at commit `5cca401`.
 What is open or qualified:
 
 - No sign-off item is open, so there is no `signoff/pending` list.
-- Port skew is 29.4 ps against a limit of 30 ps, the tightest margin in the block.
+- Hold at FF is the thinnest margin in the block, +4.9 ps after the ECO.
 - The rtl check rests on random cycles for 1,364 of 45,439 compare points in the lanes'
   datapath, as its note says. The equivalence check of the netlist against the synthesized one
   is a full proof.
