@@ -20,6 +20,10 @@ report_wns
 # Macros
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set pin_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridY]
+set pin_track_origin [lindex $pin_tracks 0]
+set pin_track_pitch [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
+set site_pitch [[lindex [$block getRows] 0] getSpacing]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -35,6 +39,21 @@ foreach inst [$block getInsts] {
     }
     if {[$box yMin] != [$core yMin]} { lappend failures "$name is not flush with the south core edge" }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend failures "$name is off the manufacturing grid" }
+    # The SRAM pins are on M4, so a macro off the M4 track grid leaves the router no access to them.
+    set off_track 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne $pin_layer} continue
+                # R0 and MY keep a pin's height, so its centre lies at the macro's origin plus its own
+                set centre [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+                if {($centre - $pin_track_origin) % $pin_track_pitch} { incr off_track }
+            }
+        }
+    }
+    if {$off_track} { lappend failures "$name has $off_track pins off the $pin_layer track grid" }
+    if {([$box xMin] - [$core xMin]) % $site_pitch} { lappend failures "$name is off the site grid" }
 }
 foreach first $macros {
     foreach second $macros {

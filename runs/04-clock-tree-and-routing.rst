@@ -41,3 +41,10 @@ and 151 to 191 ps at FF, a spread of 48 ps and 39 ps, and every SRAM at least 26
 earliest register of its channel at FF. The routed design holds 4,556 hold buffers, against the
 plan's budget of about 1,100, since short scan paths need them as much as the SRAM inputs do, and
 3,140 buffers from setup and electrical repair.
+
+The check that CI runs on the placed design (``flow/checks.tcl``) now also holds every SRAM signal
+pin to the M4 track grid and every macro to the site grid, so the first failure above shows before
+routing. It was run on copies of the project with a fault planted: with the old 1.08 um margin it
+failed on all eight macros (266 pins each off the grid), without the output delays on ``out_data``
+it failed ``check_setup`` with 64 unconstrained endpoints, and with ``b0`` moved onto ``a1`` the grid
+generator stopped the floorplan (PDN-0233), so CI fails there too.
