@@ -139,5 +139,6 @@ with its 3 mW per SRAM are estimates, and so are the views built from them.
 Open items
 ----------
 
-The clock tree, routing, extraction, the views and the full sign-off run follow the placement
-above. The README's table of targets and measured results gives the current status of each.
+The block passed a whole sign-off run on a clean checkout of commit ``1bdeaa6``. The README's
+table of targets and measured results gives each figure and what it rests on. The thinnest margin
+is hold at FF (+4.9 ps), and IR drop was judged with the block fed at its own M9 pins.
