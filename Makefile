@@ -18,7 +18,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc 
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan place cts route final views clock-report path-report view-report signoff ci-flow early clean-build FORCE
+.PHONY: synth floorplan place cts route final views clock-report path-report view-report census signoff ci-flow early clean-build FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
@@ -59,7 +59,8 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 # From the tree on, repair and reports see both modes
 MODES = func shift
 MODE_COMMON = $(FLOW_COMMON) constraints/shift.sdc flow/modes.tcl
-CTS_INPUTS = $(BUILD_DIR)/3_place.def $(MODE_COMMON) flow/cts.tcl flow/report_stage.tcl
+CTS_INPUTS = $(BUILD_DIR)/3_place.def $(BUILD_DIR)/scan_chains.txt $(MODE_COMMON) flow/cts.tcl flow/scan_restitch.tcl \
+	flow/report_stage.tcl
 GRT_INPUTS = $(BUILD_DIR)/4_cts.def $(MODE_COMMON) flow/global_route.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.def $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.def $(MODE_COMMON) flow/eco.tcl flow/report_stage.tcl
@@ -99,6 +100,8 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def FORCE
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def FORCE
 	$(call content_stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(MODE_COMMON) flow/views.tcl flow/timing_view.tcl,$(DESIGN_TOP))
+
+$(BUILD_DIR)/scan_chains_cts.txt: $(BUILD_DIR)/4_cts.def ;
 
 $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/cts.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl > /dev/null \
@@ -150,6 +153,37 @@ $(BUILD_DIR)/reports/view_ports.txt: $(VIEWS) scripts/view_ports.py
 	mv $@.new $@
 	cat $@
 
+# Cells added by the layout flow, by kind, stage and what they drive, with area and leakage at TT
+census: $(BUILD_DIR)/reports/census.txt
+
+CENSUS_STAGES = 3_place 4_cts 5_1_grt 5_2_route
+$(BUILD_DIR)/reports/census.txt: $(BUILD_DIR)/final.def scripts/buffer_census.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/buffer_census.py $(foreach stage,$(CENSUS_STAGES),--stage $(stage)=$(BUILD_DIR)/$(stage).def) \
+		--final $(BUILD_DIR)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+		$(foreach vt,$(SYNTH_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+			$(foreach group,AO INVBUF OA SIMPLE,--liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)) \
+			--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) > $@.new
+	mv $@.new $@
+	cat $@
+
+# Hold slack from placement to routing and from the flow to the sign-off, which set the hold margins
+.PHONY: hold-shift
+HOLD_NEAR ?= 30
+SIGNOFF_TABLES = $(wildcard $(foreach mode,$(MODES),$(foreach corner,SS FF,$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/sta.tsv)))
+hold-shift: $(BUILD_DIR)/reports/hold_shift.txt
+
+$(BUILD_DIR)/reports/hold_shift.txt: $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef flow/hold_ends.tcl scripts/hold_shift.py
+	@mkdir -p $(dir $@)
+	HOLD_STAGE=4_cts HOLD_OUT=$(BUILD_DIR)/reports/hold_4_cts.txt $(PNR_RUN) -log $(BUILD_DIR)/6_hold_4_cts.log \
+		flow/hold_ends.tcl > /dev/null || { tail -20 $(BUILD_DIR)/6_hold_4_cts.log; exit 1; }
+	HOLD_STAGE=6_final HOLD_SPEF=$(BUILD_DIR)/final.spef HOLD_OUT=$(BUILD_DIR)/reports/hold_final.txt $(PNR_RUN) \
+		-log $(BUILD_DIR)/6_hold_final.log flow/hold_ends.tcl > /dev/null || { tail -20 $(BUILD_DIR)/6_hold_final.log; exit 1; }
+	$(PYTHON) scripts/hold_shift.py $(BUILD_DIR)/reports/hold_4_cts.txt $(BUILD_DIR)/reports/hold_final.txt \
+		--near $(HOLD_NEAR) $(if $(SIGNOFF_TABLES),--signoff $(SIGNOFF_TABLES)) > $@.new
+	mv $@.new $@
+	cat $@
+
 # Worst routed paths of both modes
 path-report: $(BUILD_DIR)/reports/paths.txt
 
@@ -183,7 +217,8 @@ signoff:
 	$(MAKE) route final views
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks clock-report path-report view-report equiv-final || status=1; \
+	$(MAKE) -k own-checks chains-final clock-report path-report view-report census hold-shift equiv-final \
+		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 
 # CI: through global placement, failing on unconstrained ends, constraints that match nothing,
@@ -194,6 +229,11 @@ ci-flow: $(BUILD_DIR)/3_place.def
 	@if grep -E '$(UNMATCHED_SDC)' $(BUILD_DIR)/1_synth.log $(BUILD_DIR)/2_floorplan.log \
 		$(BUILD_DIR)/3_place.log $(BUILD_DIR)/ci_checks.log; then echo "constraints name nothing"; exit 1; fi
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --chains
+
+# Outline, pins and chains of the routed design, whose chains were ordered again after the tree
+.PHONY: chains-final
+chains-final: $(BUILD_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/final.def --chains
 
 # Constraints and taps in every mode, on the placed DEF
 early: $(BUILD_DIR)/3_place.def

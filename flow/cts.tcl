@@ -29,25 +29,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -app
 estimate_parasitics -placement
 
 # SRAM clock branches
-# Each SRAM gets a buffer of its own beside the leaf buffers' drivers, so its clock arrives one buffer level
-# ahead of the registers that drive its pins, which covers its input hold at FF. Where that gives too
-# little lead, the buffer is fed from a level further up.
-set sram_lead 25.0
+# Each SRAM gets a buffer of its own at its clock pin, hung on the tree net nearest to it that leads the
+# registers driving its pins by enough. The lead is sized from the SRAM's own input hold: a net is taken
+# once the worst hold slack at the SRAM's inputs at FF reaches the target and the register-to-SRAM setup
+# slack at SS keeps its floor. The specification's clocking section derives both figures. A near net keeps
+# the branch wire short; a branch from the centre of the tree to a cluster at the end of the strip took
+# 75 ps of wire, which global routing priced at twice that.
 set branch_buffer BUFx6f_ASAP7_75t_L
+set branch_tries 12
 set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc net_driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { return [$pin getInst] }
-    }
-    return ""
-}
-proc feed_net {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { return [$pin getNet] }
-    }
-    return ""
-}
 proc arrival_ff {pin} {
     with_output_to_variable text { report_arrival -scene ff -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -55,25 +47,62 @@ proc arrival_ff {pin} {
     }
     expr {($early + $late) / 2.0}
 }
+proc worst_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Nets of the tree behind buffers alone, with the arrival at their driver at FF; gated branches are left out
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver_pin ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver_pin $pin }
+    }
+    if {$driver_pin ne ""} {
+        set arrival [arrival_ff [get_pins [[$driver_pin getInst] getName]/[[$driver_pin getMTerm] getName]]]
+    } else {
+        set arrival 0.0
+    }
+    dict set tree_nets [$net getName] $arrival
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+    }
+}
+
+# Distance to the nearest tree cell on a net; other SRAMs' branches on it do not count, since the wire to
+# them runs from the tree too
+proc net_distance {block net x y} {
+    set nearest 1e12
+    foreach pin [$net getITerms] {
+        if {[string match sram_clock_driver_* [[$pin getInst] getName]]} continue
+        lassign [$pin getAvgXY] found px py
+        if {$found} { set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}] }
+    }
+    return $nearest
+}
 
 foreach sram $srams {
     set name [$sram getName]
-    set sram_pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set registers {}
-    set leaf_count {}
+    set sram_pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    set arrivals {}
     foreach start [get_fanin -to $sram_pins -startpoints_only] {
-        set pin [sta::sta_to_db_pin $start]
         # The walk also crosses the SRAM's own check arcs back to its clock pin.
-        if {![get_property $start is_register_clock] || [[[$pin getInst] getMaster] isBlock]} continue
-        lappend registers $start
-        dict incr leaf_count [[$pin getNet] getName]
+        if {![get_property $start is_register_clock] || [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} continue
+        lappend arrivals [arrival_ff $start]
     }
-    if {![llength $registers]} { error "$name: no registers drive its pins" }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
-    set leaf_buffer [net_driver [$block findNet $leaf]]
-    set parent [net_driver [feed_net $leaf_buffer]]
-    if {$parent eq ""} { error "$name: its leaf buffer hangs on the root" }
-    set feed [feed_net $parent]
+    if {![llength $arrivals]} { error "$name: no registers drive its pins" }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
 
     lassign [[$sram findITerm clk] getAvgXY] found x y
     set label [string map {. _} $name]
@@ -84,20 +113,46 @@ foreach sram $srams {
     $branch_net setSigType CLOCK
     [$branch findITerm Y] connect $branch_net
     [$sram findITerm clk] connect $branch_net
-    [$branch findITerm A] connect $feed
 
-    while 1 {
-        estimate_parasitics -placement
-        set sram_arrival [arrival_ff [get_pins $name/clk]]
-        set offsets [lmap pin $registers { expr {[arrival_ff $pin] - $sram_arrival} }]
-        set offset [tcl::mathfunc::min {*}$offsets]
-        set upper [net_driver $feed]
-        if {$offset >= $sram_lead || $upper eq "" || [feed_net $upper] eq ""} break
-        set feed [feed_net $upper]
-        [$branch findITerm A] disconnect
-        [$branch findITerm A] connect $feed
+    # Hold at the SRAM's inputs moves one for one with its clock arrival. A first trial on the nearest tree
+    # net ahead of the registers gives the arrival that the target needs, and the nearest nets early enough
+    # for it are then tried in turn.
+    set candidates {}
+    dict for {net_name arrival} $tree_nets {
+        if {$arrival >= $earliest} continue
+        lappend candidates [list $net_name [net_distance $block [$block findNet $net_name] $x $y] $arrival]
     }
-    puts [format "SRAM clock %s: %d registers, fed from %s, %.1f ps ahead at FF" $name [llength $registers] [$feed getName] $offset]
+    set candidates [lsort -real -index 1 $candidates]
+    set best {}
+    set tries 0
+    set needed 1e9
+    foreach candidate $candidates {
+        lassign $candidate net_name distance arrival
+        if {$tries && $arrival + $branch_delay > $needed} continue
+        set feed [$block findNet $net_name]
+        [$branch findITerm A] connect $feed
+        estimate_parasitics -placement
+        set hold [worst_slack $sram_pins slack_min]
+        set setup [worst_slack $sram_pins slack_max]
+        set sram_arrival [arrival_ff [get_pins $name/clk]]
+        [$branch findITerm A] disconnect
+        if {!$tries} {
+            set branch_delay [expr {$sram_arrival - $arrival}]
+            set needed [expr {$sram_arrival - ($sram_hold_target - $hold)}]
+        }
+        incr tries
+        if {$setup >= $sram_setup_floor && ($best eq "" || $hold > [lindex $best 1])} {
+            set best [list $feed $hold $setup $distance]
+        }
+        if {($hold >= $sram_hold_target && $setup >= $sram_setup_floor) || $tries >= $branch_tries} break
+    }
+    if {$best eq ""} { error "$name: no tree net keeps the setup floor" }
+    lassign $best feed hold setup distance
+    [$branch findITerm A] connect $feed
+    estimate_parasitics -placement
+    if {$hold < $sram_hold_target} { puts "WARNING $name: best input hold [format %.1f $hold] ps is under the target" }
+    puts [format "SRAM clock %s: fed from %s %.1f um away, input hold %.1f ps at FF, input setup %.1f ps" \
+        $name [$feed getName] [expr {double($distance) / $dbu}] $hold $setup]
     set_dont_touch [get_cells [$branch getName]]
 }
 
@@ -134,6 +189,9 @@ while {[llength $pending]} {
 }
 puts "clock trunk: $trunk nets with the trunk rule"
 
+# Scan chains by clock leaf, now that the leaves exist
+source flow/scan_restitch.tcl
+
 # Port budgets and repair behind the tree
 # The port delays count from the registers' mean clock arrival, which exists only now, so the constraints
 # are read again before timing repair.
@@ -146,9 +204,15 @@ report_clock_latency
 
 repair_design
 repair_timing -setup -setup_margin 10
-# The margin covers what routing and extraction take from hold. The SRAM inputs need 63 ps, and short
-# scan paths at FF came out 15 ps worse after extraction than on placement wires.
+
+# Hold
+# The delay cells are kept from synthesis and setup repair, and allowed here alone, where one of them
+# replaces a chain of two or three buffers. The margin is the ECO's target plus what routing took from
+# the ends near it (settings).
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,12 +16,15 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # Repair on global routes
-# No hold repair of its own here. Global routes price the long trunk nets about 40 ps slower than the
-# extraction after detailed routing, and a hold repair at this point added some 2,900 buffers that the
-# routed design did not need. Setup repair still pads the ends that it would leave short of hold.
+# No hold repair here. Global routes price the long clock branches far slower than the extraction after
+# detailed routing (the SRAM branches by up to 80 ps at FF), so hold read here is mostly not real, and the
+# ECO on the routed database pads what is. The setup repair also pads hold on these figures (over 1,700
+# buffers in one trial), so it runs only where setup misses.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 5
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -52,14 +52,23 @@ set port_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
-set hold_margin 20
+
+# Hold
+# On the routed layout of release 1.0, sign-off read hold at FF up to 6.7 ps worse than the flow on register
+# ends (0.8 ps at the median), the worst on ends fed from input ports. The block keeps 6 ps of hold for flat
+# timing at the top, so the ECO aims at 6 + 6.7, rounded up. Hold repair behind the tree aims further by
+# what routing took from the ends near its old margin on that layout, 6 ps (the 99th percentile of every
+# kind of end, register inputs the worst at 5.8), so that few ends are left for the ECO.
+set eco_hold_margin 13
+set route_hold_loss 6
+set hold_margin [expr {$eco_hold_margin + $route_hold_loss}]
 
 # Scan
 set scan_chains 8
 set reset_sync_instance *reset_sync
 
-# Timing ECO
-# On the routed layout, sign-off read hold at FF up to 6.3 ps worse than the flow (0.8 ps on average over the
-# ends under 30 ps), the worst on input ports, whose budget it counts from the FF clock arrival alone. The
-# block keeps 6 ps of hold for flat timing at the top, so the ECO aims at 6 + 6.3, rounded up.
-set eco_hold_margin 13
+# Clock tree
+# Each SRAM's clock is led until its inputs need no hold cells before or after routing, while the register
+# to SRAM paths keep a fifth of the period at SS beyond the derate on the SRAM's typical-only view.
+set sram_hold_target [expr {$hold_margin + $route_hold_loss}]
+set sram_setup_floor 200

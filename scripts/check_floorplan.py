@@ -160,7 +160,9 @@ def check(def_path, settings_path, lef_paths, with_chains):
     missing = sorted({master for master, *_ in components.values() if master not in sizes})
     if missing:
         raise ValueError(f"no LEF size for {', '.join(missing[:5])}")
-    used = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values())
+    # Fill is not counted, so a routed DEF is judged as the placed one is
+    used = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values()
+               if not master.startswith(("FILLER", "DECAP")))
     utilization = used / (length * height)
     aspect = length / height
     notes.append(f"core {length:.2f} x {height:.2f} um, aspect {aspect:.2f}, utilization {100 * utilization:.1f}%")
