@@ -7,7 +7,7 @@ edge. It runs from one clock at 1.0 GHz, holds eight ``fakeram_256x128`` SRAMs, 
 strip between the ISP guide path to the north and the ToF front end to the south.
 
 Unless a figure says otherwise, it comes from release 1.0, the sign-off run with the release bars
-of commit ``5be70d9`` (tagged ``v1.0``) on a clean checkout, and from the views and reports that
+of commit ``5be70d9`` on a clean checkout, and from the views and reports that
 the same build wrote (run record *Release 1.0*). The recording run of commit ``e8af462`` gave the
 same figures.
 

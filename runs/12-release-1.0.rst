@@ -62,7 +62,7 @@ Between record-2 and the release only the testbench, its cases and the documents
 stimulus for the surviving mutants in the ``workload``, ``extremes``, ``config``, ``skid`` and
 ``reset_load`` runs. The RTL, the constraints and the flow are those of record-2.
 
-``make signoff`` ran on a fresh clone of commit 5be70d9, tagged ``v1.0``, with an empty build
+``make signoff`` ran on a fresh clone of commit 5be70d9 with an empty build
 folder. It ran the sign-off command with the release bars, under which nothing may be open, and
 compared the figures with ``runs/signoff.csv``. It took about 22 minutes. The verdict was::
 

@@ -22,7 +22,7 @@ The block passes sign-off: `make signoff SIGNOFF_FLAGS=--record` on a clean chec
 `e8af462` ended in **SIGNOFF PASS** (28 checks passed, none failed, the die-area goal included),
 and the project's own checks, the clock, path and view reports and the proof of the final netlist
 passed after it. The figures below come from that run (record-2 in [runs/](runs/README.rst)) unless
-a row names another. The release run of commit `5be70d9` (tag `v1.0`) gave the same figures with
+a row names another. The release run of commit `5be70d9` gave the same figures with
 the release bars and a testbench that catches more mutants. Figures that rest on the SRAM's typical-only timing and power views are
 estimates. The RTL is frozen at commit `5cca401`.
 
@@ -74,7 +74,7 @@ What is open or qualified:
 
 ## Release 1.0
 
-Release 1.0 is commit `5be70d9`, tagged `v1.0`. Its `make signoff` on a clean checkout ran the
+Release 1.0 is commit `5be70d9`. Its `make signoff` on a clean checkout ran the
 sign-off command with the release bars (`--release`, nothing open), compared the figures with
 `runs/signoff.csv`, and ended in **SIGNOFF PASS** (29 checks passed), with every own check, report
 and the final proof passing after it (release-2, run record *Release 1.0*). Its figures equal those
