@@ -402,37 +402,60 @@ supply on each rail at the workload's power, with 3 mW per SRAM.
 Clock tree and scan
 -------------------
 
-The tree starts at the ``clk`` pin on the west edge. The SRAM clock pins are taken off the net
-while the tree is built, and each then gets a buffer of its own, fed one level above the leaf
-buffer that clocks most of the registers driving its pins. The clock script moves that feed further
-up the tree until the SRAM's clock leads all of those registers by 25 ps at FF, or the root is
-reached, and reports the lead that each SRAM gets. The lead is needed because the SRAM asks for
-50 ps of input hold (63 ps with the 10% derate and the hold uncertainty), which a flop's
-clock-to-output at FF does not cover. The hold figures rest on the typical-only SRAM view and are
-estimates. No cell in the block is SLVT.
+The tree starts at the ``clk`` pin on the west edge and is built from LVT buffers, with its trunk
+nets at double spacing. The SRAM clock pins are taken off the net while the tree is built, and
+each SRAM then gets a buffer of its own at its clock pin, hung on a tree net ahead of the registers
+that drive its pins.
 
-Scan replaces every flop but the two reset synchronizer flops. The flops are dealt into eight
-horizontal bands of equal count, and each band is chained west to east from its ``scan_in`` pin on
-the west edge to its ``scan_out`` pin on the east. In the placement of commit ``1bdeaa6`` the chains
-hold 1,843 or 1,844 flops each. Clock gates take ``scan_en`` on their test enable, so gated
+The lead of each SRAM clock is sized from the SRAM's input hold. The typical-only view asks for
+50 ps of hold, 63 ps with the 10% derate and the 8 ps uncertainty, while a channel register's
+clock-to-output and wire at FF give about 40 to 55 ps, so with no lead every SRAM input would miss
+hold and need padding. Hold slack at an SRAM input moves one for one with the SRAM's clock arrival,
+so the clock script tries the nearest tree net ahead of the registers, works out the arrival that
+the target needs, and takes the nearest net that is early enough. The target is the worst input
+hold at FF on placement wires of at least 25 ps, which is the 19 ps margin of the hold repair (see
+*Hold margin*) plus 6 ps that routing may take, so that no SRAM input needs a hold cell before or
+after routing. The lead costs the register-to-SRAM paths setup at SS, and a net is refused if
+their worst setup slack falls under 200 ps, a fifth of the period beyond the derate on the
+typical-only view. With the tree of commit ``cd1bcf8`` the nets near the SRAMs lead by too little
+(4.5 to 14.8 ps of input hold), so the branches hang on nets near the centre of the tree, 34 to
+151 um away. Every SRAM then reaches at least 25.6 ps of input hold and keeps at least 477 ps of
+setup. The clock script prints both figures for each SRAM. They rest on the typical-only SRAM view
+and are estimates. No cell in the block is SLVT.
+
+Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
+are dealt into eight horizontal bands of equal count, and each band is chained west to east from
+its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east. Each chain holds 1,843 or
+1,844 flops. Once the tree stands, each chain is ordered again with the same flops and ends: the
+clock leaves of its flops west to east, and the flops of one leaf together. Neighbours then share a
+leaf, whose clock reaches them within a few ps, and only the 617 links between leaves see the skew
+of the tree. Ordered by position alone, 3,043 scan links had less than 19 ps of hold at FF before
+repair, and 390 after ordering by leaf. Clock gates take ``scan_en`` on their test enable, so gated
 registers shift.
 
 ``scan_en`` reaches 14,751 SE pins and every clock gate's test enable. The shift mode leaves it
 free, so it is timed from the port like any input, under the 40% budget (2,000 ps) at the tester's
 200 MHz, and the same mode times the capture paths with ``scan_en`` low. From the clock tree on,
 the flow repairs both modes at SS and FF, so the net gets a buffer tree and its hold is padded
-where it reaches flops near the west edge. On the routed layout the worst ``scan_en`` end has
-+2,176.6 ps of setup at SS and +21.2 ps of hold at FF (run record *Scan enable, hold margin and
-the final proof*). The functional mode holds ``scan_en`` at 0 by case analysis.
+where it reaches flops near the west edge. The functional mode holds ``scan_en`` at 0 by case
+analysis.
 
 Hold margin
 ~~~~~~~~~~~
 
 Hold at FF is closed to at least +6 ps in both modes, not to zero. On this kit, flat timing at a
 top has read hold inside a block 4 to 6 ps worse than the block timed alone, so the 6 ps are left
-for the top. The router's extraction and the sign-off timer differ by up to 6.3 ps at FF on the
-worst ends (input ports and short scan paths), so the hold ECO on the routed database pads every
-end under 13 ps in the flow. Sign-off then reads +11.6 ps at FF in both modes.
+for the top. On the routed layout of release 1.0 the sign-off timer read hold at FF up to 6.7 ps
+worse than the router's extraction on register ends (0.8 ps at the median), so the hold ECO on the
+routed database pads every end under 6 + 6.7, rounded up to 13 ps.
+
+Hold is first repaired behind the tree on placement wires. Routing took up to 5.8 ps from the ends
+near that repair's margin (the 99th percentile of register inputs, the worst kind of end), so the
+repair behind the tree aims at 13 + 6 = 19 ps, and few ends are left for the ECO. Global routes
+price the long SRAM branches about twice as slow as the extraction after detailed routing (145 ps
+against 75 ps at FF for one branch), so hold is not repaired on global routes. ``make hold-shift``
+measures both differences on each layout. Hold cells may be the HB delay cells, which synthesis and
+setup repair never use. One of them gives up to 37 ps at FF, where a BUFx2 gives about 14 ps.
 
 Verification
 ------------

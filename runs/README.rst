@@ -31,6 +31,9 @@ eco-2           c9db4df  ECO, routed          +28.8     0       +14.4     0     
 draws-1         4da7f5c  DRC and mutants      -         -       -         -         0      -       DRC and mutant draws
 record-2        e8af462  sign-off, PASS       +36.9     0       +11.6     0         0      9,880   Release 1.0
 release-2       5be70d9  release, PASS        +36.9     0       +11.6     0         0      9,880   Release 1.0
+census-1        5be70d9  census of release-2  -         -       -         -         -      9,880   Hold cells and area
+route-4         cd1bcf8  ECO, routed          +28.7     0       +13.2     0         0      9,585   Hold cells and area
+timing-11       cd1bcf8  sign-off timing      +38.5     0       +15.4     -         -      -       Hold cells and area
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

@@ -22,7 +22,7 @@ model = ["sim/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by placement"
+reason = "scan flops are swapped in after the floorplan, stitched by placement and ordered by clock leaf after the clock tree"
 
 [[crossing]]
 scheme = "synchroniser"
