@@ -6,10 +6,9 @@ pixel tiles between a 128-bit input stream on its west edge and a 64-bit output 
 edge. It runs from one clock at 1.0 GHz, holds eight ``fakeram_256x128`` SRAMs, and sits in a
 strip between the ISP guide path to the north and the ToF front end to the south.
 
-Unless a figure says otherwise, it comes from release 1.0, the sign-off run with the release bars
-of commit ``5be70d9`` on a clean checkout, and from the views and reports that
-the same build wrote (run record *Release 1.0*). The recording run of commit ``e8af462`` gave the
-same figures.
+Unless a figure says otherwise, it comes from release 1.1, the recording sign-off run of commit
+``d7d0b92`` on a clean checkout, and from the views and reports that the same build wrote (run
+record *Release 1.1*).
 
 Views
 -----
@@ -74,21 +73,24 @@ less setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               251.5 ps      151.5 ps
-latest register                 299.4 ps      190.0 ps
-mean over 14,753 registers      269.7 ps      163.8 ps
-SRAM clock pins                 178.2 to      116.8 to
-                                235.6 ps      151.9 ps
+earliest register               246.8 ps      151.3 ps
+latest register                 292.4 ps      190.5 ps
+mean over 14,753 registers      264.5 ps      165.2 ps
+SRAM clock pins                 84.1 to       49.8 to
+                                229.5 ps      153.1 ps
 ==============================  ============  ============
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
-at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output.
+at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
+takes its clock from the nearest tree net that gives its inputs enough hold, so the leads differ:
+``a0`` hangs on the root net near the ``clk`` pin and leads its registers by about 120 ps at FF,
+the others by 27 to 59 ps. These arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (269.7 ps at SS and 163.8 ps at FF after the pin edge).
+registers (264.5 ps at SS and 165.2 ps at FF after the pin edge).
 
 ===========================  =========================================================
 Item                         Budget
@@ -107,28 +109,28 @@ load. Its times count from the clock edge at the ``clk`` pin.
 =======================  ======================  ======================  ==================
 Figure                   func SS                 func FF                 shift FF
 =======================  ======================  ======================  ==================
-worst input setup        189.3 ps (out_ready)    89.2 ps (out_ready)     212.3 ps (scan_en)
-worst input hold         183.9 ps (in_data[20])  128.6 ps (in_data[31])  129.8 ps (scan_en)
-latest clock-to-output   646.3 ps (out_data[5])  371.1 ps (out_data[9])  371.1 ps
-earliest clock-to-output 469.6 ps (scan_out[2])  277.7 ps (scan_out[2])  277.7 ps
+worst input setup        192.4 ps (out_ready)    85.5 ps (out_ready)     254.2 ps (scan_en)
+worst input hold         176.4 ps (in_data[35])  127.5 ps (in_data[38])  127.5 ps (in_data[38])
+latest clock-to-output   655.5 ps (out_data[5])  362.3 ps (out_valid)    362.3 ps
+earliest clock-to-output 494.9 ps (scan_out[7])  290.3 ps (scan_out[7])  290.3 ps
 =======================  ======================  ======================  ==================
 
 Against the budgets this leaves, at SS, an input that arrives 400 ps after the mean arrival
-(669.7 ps after the pin edge) 141 ps ahead of the 810.7 ps that ``out_ready`` needs, and the latest
-output 173 ps ahead of the 819.7 ps at which the receiver's 450 ps begin. At FF an input that
-changes at the mean arrival (163.8 ps) holds 35 ps longer than ``in_data[31]`` needs, and the
-earliest output changes 114 ps after the mean arrival. In the shift mode at SS, ``scan_en`` needs
-472.7 ps of setup against 5 ns. The 30 ps and 8 ps of uncertainty are the top's to apply, as are
+(664.5 ps after the pin edge) 143 ps ahead of the 807.6 ps that ``out_ready`` needs, and the latest
+output 159 ps ahead of the 814.5 ps at which the receiver's 450 ps begin. At FF an input that
+changes at the mean arrival (165.2 ps) holds 38 ps longer than ``in_data[38]`` needs, and the
+earliest output changes 125 ps after the mean arrival. In the shift mode at SS, ``scan_en`` needs
+573.2 ps of setup against 5 ns. The 30 ps and 8 ps of uncertainty are the top's to apply, as are
 its own wires to the pins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 184.7 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 181.2 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The top should time ``rst_n`` the same way and ignore those arcs.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +11.6 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +15.4 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -142,9 +144,9 @@ Under them lie an M8 mesh (1.6 um at 24 um), M7 straps, an M5 and M6 mesh and th
 with a grid of M5 straps over each SRAM onto its own M4 rails.
 
 The specification allows a static IR drop of 3% of the supply on each rail, with 3 mW assumed for
-each SRAM. At the workload's power of 82.0 mW the block drops 1.07% (7.5 mV of 0.7 V), fed at its own M9
-pins. That leaves 1.93% of the supply (13.5 mV) to the top's grid down to those pins, since the
-drops of the two levels add.
+each SRAM. At the workload's power of 81.5 mW the block drops 1.06% (7.5 mV of 0.7 V), fed at its
+own M9 pins. That leaves 1.94% of the supply (13.5 mV) to the top's grid down to those pins, since
+the drops of the two levels add.
 
 Modes
 -----
@@ -161,7 +163,7 @@ shift  5.0 ns  timed            scan shift and capture at the tester's rate
 high every register shifts. The tester may switch it between shift and capture at the tester's
 period. Scan covers every flop but the two reset synchronizer flops, in eight chains from
 ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge, of 1,843 or 1,844 flops.
-The netlist view gives the order. The chains invert, since every scan flop has only an inverted
+Each chain is ordered by clock leaf after the clock tree, and the netlist view gives the order. The chains invert, since every scan flop has only an inverted
 output.
 
 Reset

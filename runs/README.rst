@@ -34,8 +34,10 @@ release-2       5be70d9  release, PASS        +36.9     0       +11.6     0     
 census-1        5be70d9  census of release-2  -         -       -         -         -      9,880   Hold cells and area
 route-4         cd1bcf8  ECO, routed          +28.7     0       +13.2     0         0      9,585   Hold cells and area
 timing-11       cd1bcf8  sign-off timing      +38.5     0       +15.4     -         -      -       Hold cells and area
+record-3        d7d0b92  sign-off, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.1
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
-the run that the README names. The unit picture and the routed layout come from record-2.
+the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
+from record-3.

@@ -1,15 +1,15 @@
 name,figure,value
 softshell_dce,bench_tile_cycles,4118
-softshell_dce,cell_area_um2,9880.47
+softshell_dce,cell_area_um2,9585.27
 softshell_dce,core_area_um2,38046.2
 softshell_dce,die_area_um2,40190.1
 softshell_dce,excepted_endpoints,4
 softshell_dce,exceptions,5
-softshell_dce,hold_slack_ns,0.011603
+softshell_dce,hold_slack_ns,0.015424
 softshell_dce,max_delays_ns,0.3
 softshell_dce,period_ns,1
-softshell_dce,power_mw,82.0328
-softshell_dce,setup_slack_ns,0.036927
+softshell_dce,power_mw,81.5028
+softshell_dce,setup_slack_ns,0.038493
 softshell_dce,synth_cells,51345
 softshell_dce,timed_endpoints,76056
-softshell_dce,wire_length_um,572654
+softshell_dce,wire_length_um,553144
