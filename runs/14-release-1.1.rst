@@ -43,6 +43,28 @@ report of this build, read against its own sign-off tables, gave::
 Both differences are smaller than on release 1.0 (5.8 and 6.7 ps), from which the margins of 19 and
 13 ps were set. The margins were kept, so the block holds +15.4 ps at FF where +6 ps is asked.
 
+Release run (release-3)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit 73290a8, which adds the recorded figures, the
+pictures and the documents to d7d0b92, with an empty build folder. It ran the sign-off command with
+the release bars, under which nothing may be open, and compared the figures with
+``runs/signoff.csv``. It took about 19 minutes. The verdict was::
+
+    PASS  record       16 of 16 items passed
+    figures: bench_tile_cycles=4118 synth_cells=51345 die_area_um2=40190 core_area_um2=38046
+      cell_area_um2=9585.3 wire_length_um=5.5314e+05 power_mw=81.503 period_ns=1
+      setup_slack_ns=0.038493 hold_slack_ns=0.015424 timed_endpoints=76056 exceptions=5
+      excepted_endpoints=4 max_delays_ns=0.3
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check, the chain check on the routed design, the reports and the proof of the final
+netlist (EQUIVALENT in 20.2 s) passed after it. The census, the clock report and the port summary
+of the views came out identical to record-3.
+
+Before and after
+----------------
+
 =======================  ======================  ======================  ==================
 Figure                   record-2 (e8af462)      record-3 (d7d0b92)      Limit or target
 =======================  ======================  ======================  ==================
@@ -51,7 +73,7 @@ hold slack, FF           +11.6 ps, both modes    +15.4 ps, both modes    +6 ps
 hold slack, SS           +42.6 ps                +35.0 ps                0
 ``scan_en`` timed        +2,176.6 / +21.2 ps     +2,094.9 / +20.6 ps     -
 port skew                30.3 ps                 28.9 ps                 50 ps
-clock skew, SS / FF      48.1 / 38.5 ps          45.6 / 39.3 ps          -
+clock skew, SS / FF      47.9 / 38.5 ps          45.6 / 39.3 ps          -
 IR drop                  1.07% (7.5 mV)          1.06% (7.5 mV)          3%
 power                    82.0 mW                 81.5 mW                 below 82.0 (1.1)
 cell area                9,880.5 um2             9,585.3 um2             below 9,880.5 (1.1)

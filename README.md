@@ -93,8 +93,13 @@ setup and hold slack, with the outline unchanged (run records *Hold cells and ar
 - Liberty models of each mode at SS and FF, each written alone in its session.
 
 The [integration notes](doc/integration.rst) give the new clock insertion, SRAM clock arrivals,
-port timing and hold margin. The release run with the release bars on a clean checkout is
-recorded in run record *Release 1.1*.
+port timing and hold margin.
+
+Release 1.1 is commit `73290a8`. Its `make signoff` on a clean checkout ran the sign-off command with
+the release bars (`--release`, nothing open), compared the figures with `runs/signoff.csv`, and
+ended in **SIGNOFF PASS** (29 checks passed), with every own check, report and the final proof
+passing after it (release-3, run record *Release 1.1*). Its figures, census and views equal those
+of the recording run in the table above.
 
 ## Release 1.0
 
