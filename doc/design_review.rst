@@ -60,10 +60,11 @@ fix now in the specification, and the test or run that covers it.
      - The SRAM needs 63 ps of input hold with derate and uncertainty, and a flop's clock-to-output at
        FF (37 to 56 ps) does not cover it on a shared leaf net.
      - medium
-     - Each SRAM clock pin gets its own branch one level above its channel's leaves, at least
-       20 ps early at FF. Drivers of SRAM pins are not SLVT, and about 1,100 hold cells are budgeted.
-     - The clock script's SRAM offsets at FF and hold at FF in sign-off (estimates, typical-only
-       SRAM view).
+     - Each SRAM clock pin gets its own buffer, hung on the nearest tree net that gives its inputs
+       at least 25 ps of hold at FF on placement wires while the register-to-SRAM setup keeps 200 ps
+       at SS. Drivers of SRAM pins are not SLVT, and about 1,100 hold cells are budgeted.
+     - The clock script's SRAM input hold and setup, the clock report's SRAM offsets at FF, and hold
+       at FF in sign-off (estimates, typical-only SRAM view).
    * - DR-8
      - The row band above the macros was what 54% and 4:1 left over: 4.3 um with one lane, too
        little for the loader bus.
