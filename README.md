@@ -143,7 +143,7 @@ ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 | `make ci` | the test command: model tests, case check, lane bench, bench with coverage and mutants, flow through placement, equivalence, early sign-off, fanout |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make route final views` | clock tree, routing, ECO, GDS and the hand-off views in `build/softshell_dce/views/` |
-| `make signoff` | everything from a clean build, one whole sign-off run with the release bars, the own checks, the clock, path and view reports and the proof of the final netlist; `SIGNOFF_FLAGS=--record` records the figures instead |
+| `make signoff` | everything from a clean build, one whole sign-off run with the release bars, the own checks (the scan shift and chain check on the routed design), the clock, path, view, census and hold-shift reports and the proof of the final netlist; `SIGNOFF_FLAGS=--record` records the figures instead |
 | `make own-checks` | four-state reset, latency, SLVT share, scan shift, fanout |
 | `make clock-report path-report view-report` | clock insertion and skew, worst routed paths of both modes, port timing of the Liberty views |
 | `make census hold-shift` | cells added by the layout flow by kind, stage and load; hold slack from placement to routing and from the flow to the sign-off |
