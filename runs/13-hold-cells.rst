@@ -110,7 +110,9 @@ hold at FF (sign-off)         +11.6               +15.4
 M6 over b1 / a2               79.6% / 81.1%       81.6% / 81.1%
 ============================  ==================  ==================
 
-The M6 figures are the mean of the global-route map over each lane-side macro. The census of
+The delay cells appear only where hold repair put them: 724 hold cells are HB1 or HB2, and the
+hold repair behind the tree resized seven setup buffers into HB1. The M6 figures are the mean of
+the global-route map over each lane-side macro. The census of
 route-4 counts 13 hold cells at placement, on SRAM paths, as in release 1.0; these come from the
 setup repair there. The register data ends now carry most hold cells. They are short paths between
 registers on different leaves (the worst in the lanes' pipelines and the loader's input registers)
