@@ -89,6 +89,20 @@ final netlist proof      EQUIVALENT              EQUIVALENT              -
 Hold at SS fell from +42.6 to +35.0 ps on the read path of ``a0``, whose clock now comes from the
 root net and leads its registers by about 120 ps. SS hold was not a target.
 
-Not run or not judged here: antenna rules (the kit has none), DRC on the windows that the default
-draw left out (no further draws were made on release 1.1), and flat timing at a top, which only the
-top can run.
+DRC draws
+---------
+
+Three more draws of the deck ran on the routed layout of the release run, each with its own
+``--out`` (``signoff run --only drc --seed N``, seeds 1 to 3, side by side). All passed, and
+``scripts/drc_windows.py`` tallied the windows of the four draws::
+
+    softshell_dce_full: 91 windows, 91 new, 91 of 451 so far, 0 markers beyond the stock rules
+    drc_seed1: 91 windows, 54 new, 145 of 451 so far, 0 markers beyond the stock rules
+    drc_seed2: 91 windows, 39 new, 184 of 451 so far, 0 markers beyond the stock rules
+    drc_seed3: 91 windows, 20 new, 204 of 451 so far, 0 markers beyond the stock rules
+    covered 204 of 451 windows (45.2%)
+
+As on release 1.0, the draws favour the lane region, and new windows fall quickly from draw to draw.
+
+Not run or not judged here: antenna rules (the kit has none), DRC on the 247 windows that no draw
+of release 1.1 reached, and flat timing at a top, which only the top can run.

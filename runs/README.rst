@@ -36,6 +36,7 @@ route-4         cd1bcf8  ECO, routed          +28.7     0       +13.2     0     
 timing-11       cd1bcf8  sign-off timing      +38.5     0       +15.4     -         -      -       Hold cells and area
 record-3        d7d0b92  sign-off, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.1
 release-3       73290a8  release, PASS        +38.5     0       +15.4     0         0      9,585   Release 1.1
+draws-2         73290a8  DRC draws            -         -       -         -         0      -       Release 1.1
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

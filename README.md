@@ -52,7 +52,7 @@ power views are estimates. The RTL is frozen at commit `5cca401`.
 | Pins | input stream west, output stream east, none on long edges | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (release 1.1) | 79.6% (b1), 81.1% (a2) | 81.6% (b1), 81.1% (a2) | global-route map |
-| DRC, LVS | clean | 0 markers beyond stock rules in every draw, LVS clean | the same in the run's draw | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | 0 markers beyond stock rules in every draw (263 of 451 windows), LVS clean | the same in four draws (204 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -61,8 +61,9 @@ What is open or qualified:
   signal wires. Ten draws on release 1.0 together reached 263 windows (58.3%), every one of the lane
   region's and few over the SRAM clusters and the end regions, which hold few signal wires and are
   drawn rarely. No draw found a marker beyond the stock rules, but 188 windows were never checked,
-  so DRC over the whole die stays open (run record *DRC and mutant draws*). Release 1.1 was checked
-  only in the draw of its own sign-off runs.
+  so DRC over the whole die stays open (run record *DRC and mutant draws*). Four draws on release
+  1.1 reached 204 windows (45.2%), again without a marker beyond the stock rules (run record
+  *Release 1.1*).
 - Hold at FF is +15.4 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
 - The sign-off's rtl check rests on random cycles for 1,370 of 45,439 compare points in the lanes'
