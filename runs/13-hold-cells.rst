@@ -57,6 +57,10 @@ Delay cells for hold alone. The HB1 to HB4 cells are freed around the hold repai
 and in the ECO, and barred again after it. HB4xp67 gives about 37 ps at FF in the area of a BUFx4,
 which gives 22.
 
+Both reports stop rather than print a partial table: the census stopped on a wrong LEF path in the
+first version of its make rule, and the hold-shift report stops on an empty list of ends (tried
+with ``/dev/null`` as the routed list).
+
 Margins from measurements. ``make hold-shift`` (``scripts/hold_shift.py``) compares each end's hold
 slack behind the tree with the routed one, and the flow's routed figure with the sign-off's. On
 release 1.0, routing took at most 5.8 ps from 99% of the ends near the old margin (register inputs,
