@@ -85,7 +85,8 @@ def main():
     platform = os.environ.get("PLATFORM_DIR")
     if not platform:
         fail("PLATFORM_DIR is not set")
-    vt_list = os.environ.get("SYNTH_VT", "L R").split()
+    # The layout may hold threshold voltages that synthesis was not given (SLVT from setup repair).
+    vt_list = os.environ.get("LAYOUT_VT", os.environ.get("SYNTH_VT", "L R")).split()
     libraries = liberty_files(platform, vt_list, args.macro)
 
     # eqcheck refuses paths through links and inputs in its own folder
