@@ -5,18 +5,23 @@ BUILD_DIR ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 SYNTH_VT ?= L R
+LAYOUT_VT ?= L R SL
+# Synthesis keeps the 1.0 GHz constraint of release 1.1. At the 1.1 GHz grade it gave 1,297 more cells
+# for about 11 ps on the worst estimated path, and the layout's SLVT swaps gain far more.
+SYNTH_PERIOD_PS ?= 1000
+SYNTH_ENV = FUNC_PERIOD_PS=$(SYNTH_PERIOD_PS)
 
 include tools/tools.mk
 -include checks.mk
 
 DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-export PLATFORM_DIR BUILD_DIR DESIGN_TOP SYNTH_VT THREADS
+export PLATFORM_DIR BUILD_DIR DESIGN_TOP SYNTH_VT LAYOUT_VT THREADS
 
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/vt_swap.tcl
 
 .PHONY: synth floorplan place cts route final views clock-report path-report view-report census signoff ci-flow early clean-build FORCE
 
@@ -33,7 +38,7 @@ endef
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	@test -n "$(DESIGN_TOP)" || { echo "no top in $(DESIGN_JSON)"; exit 1; }
-	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_VT))
+	$(call content_stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SYNTH_VT) $(SYNTH_ENV))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(DESIGN_TOP))
@@ -43,7 +48,7 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_floorplan.def FORCE
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
-	$(SYNTH_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR) > $(BUILD_DIR)/1_synth.log 2>&1 \
+	$(SYNTH_ENV) $(SYNTH_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR) > $(BUILD_DIR)/1_synth.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(BUILD_DIR)/1_synth.log || true
 
@@ -60,7 +65,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 MODES = func shift
 MODE_COMMON = $(FLOW_COMMON) constraints/shift.sdc flow/modes.tcl
 CTS_INPUTS = $(BUILD_DIR)/3_place.def $(BUILD_DIR)/scan_chains.txt $(MODE_COMMON) flow/cts.tcl flow/scan_restitch.tcl \
-	flow/report_stage.tcl
+	flow/vt_swap.tcl flow/report_stage.tcl
 GRT_INPUTS = $(BUILD_DIR)/4_cts.def $(MODE_COMMON) flow/global_route.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.def $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.def $(MODE_COMMON) flow/eco.tcl flow/report_stage.tcl
@@ -96,7 +101,7 @@ $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_eco.def FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(DESIGN_TOP))
 
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def FORCE
-	$(call content_stamp,$(BUILD_DIR)/final.def flow/gds_merge.py,$(PLATFORM_DIR) $(SYNTH_VT))
+	$(call content_stamp,$(BUILD_DIR)/final.def flow/gds_merge.py,$(PLATFORM_DIR) $(LAYOUT_VT))
 
 $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def FORCE
 	$(call content_stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(MODE_COMMON) flow/views.tcl flow/timing_view.tcl,$(DESIGN_TOP))
@@ -131,9 +136,9 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	$(GDS_PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		$(foreach vt,$(SYNTH_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach vt,$(LAYOUT_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-		$(foreach vt,$(SYNTH_VT),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		$(foreach vt,$(LAYOUT_VT),--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 		--empty fakeram_256x128 --top $(DESIGN_TOP) $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/6_gds.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/6_gds.log; exit 1; }
 
@@ -161,7 +166,7 @@ $(BUILD_DIR)/reports/census.txt: $(BUILD_DIR)/final.def scripts/buffer_census.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/buffer_census.py $(foreach stage,$(CENSUS_STAGES),--stage $(stage)=$(BUILD_DIR)/$(stage).def) \
 		--final $(BUILD_DIR)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-		$(foreach vt,$(SYNTH_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+		$(foreach vt,$(LAYOUT_VT),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
 			$(foreach group,AO INVBUF OA SIMPLE,--liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)) \
 			--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) > $@.new
 	mv $@.new $@
@@ -181,6 +186,32 @@ $(BUILD_DIR)/reports/hold_shift.txt: $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/final.d
 		-log $(BUILD_DIR)/6_hold_final.log flow/hold_ends.tcl > /dev/null || { tail -20 $(BUILD_DIR)/6_hold_final.log; exit 1; }
 	$(PYTHON) scripts/hold_shift.py $(BUILD_DIR)/reports/hold_4_cts.txt $(BUILD_DIR)/reports/hold_final.txt \
 		--near $(HOLD_NEAR) $(if $(SIGNOFF_TABLES),--signoff $(SIGNOFF_TABLES)) > $@.new
+	mv $@.new $@
+	cat $@
+
+# Setup at SS by unit and stage, the worst register paths taken apart, and clock arrival by unit
+.PHONY: setup-budget
+setup-budget: $(BUILD_DIR)/reports/setup_budget.txt
+
+$(BUILD_DIR)/reports/setup_budget.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef flow/setup_budget.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/6_setup_budget.log flow/setup_budget.tcl > /dev/null \
+		|| { tail -20 $(BUILD_DIR)/6_setup_budget.log; exit 1; }
+	cat $@
+
+# Cells and leakage at TT by threshold voltage, SLVT cells by unit, and hold at FF on the ends that SLVT
+# cells feed, beside those of another layout's hold-shift run if HOLD_BEFORE names its hold_final.txt
+.PHONY: vt-report
+vt-report: $(BUILD_DIR)/reports/vt.txt
+
+TT_LIBERTY = $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
+$(BUILD_DIR)/reports/vt.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/hold_shift.txt flow/slvt_cones.tcl scripts/vt_report.py
+	CONES_OUT=$(BUILD_DIR)/reports/slvt_cones.txt $(PNR_RUN) -log $(BUILD_DIR)/6_slvt_cones.log flow/slvt_cones.tcl \
+		> /dev/null || { tail -20 $(BUILD_DIR)/6_slvt_cones.log; exit 1; }
+	$(PYTHON) scripts/vt_report.py $(BUILD_DIR)/final.def $(addprefix --liberty ,$(TT_LIBERTY)) \
+		--cones $(BUILD_DIR)/reports/slvt_cones.txt --hold-after $(BUILD_DIR)/reports/hold_final.txt \
+		$(if $(HOLD_BEFORE),--hold-before $(HOLD_BEFORE)) > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -217,7 +248,8 @@ signoff:
 	$(MAKE) route final views
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks chains-final clock-report path-report view-report census hold-shift equiv-final \
+	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
+		equiv-final \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 
@@ -253,7 +285,7 @@ define equiv_stage
 	@mkdir -p $(2)
 	EQUIV_DIR=$(2) EQUIV_STAGE=$(1) $(PNR_RUN) -log $(2)/write_netlist.log flow/write_netlist.tcl > /dev/null \
 		|| { tail -20 $(2)/write_netlist.log; exit 1; }
-	$(EQUIV_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR)/synth.v \
+	$(SYNTH_ENV) $(EQUIV_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR)/synth.v \
 		$(2)/$(1)_func.v $(2)
 endef
 

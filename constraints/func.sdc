@@ -1,7 +1,9 @@
 # Functional mode of softshell_dce (ps, fF)
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# The grade is 1.1 GHz. The 1.0 GHz bin is timed on the same layout with FUNC_PERIOD_PS set to 1000.
+set func_period [expr {[info exists ::env(FUNC_PERIOD_PS)] ? $::env(FUNC_PERIOD_PS) : 909}]
+create_clock -name clk -period $func_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -203,9 +203,24 @@ report_clock_skew
 report_clock_latency
 
 repair_design
-repair_timing -setup -setup_margin 10
+source flow/vt_swap.tcl
+set masters [swap_to_slvt $slvt_slack_tree]
+repair_timing -setup -setup_margin $slvt_slack_tree
+restore_vt $masters $slvt_slack_tree
 
 # Hold
+# Setup repair pads the ends that miss hold as it goes: at placement on ideal clocks, and here while cells
+# that restore_vt has since taken back were SLVT. Those cells come out, and the repair below pads hold
+# from the tree as it now stands.
+set padding {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]} [$inst getName]]} { lappend padding [$inst getName] }
+}
+if {[llength $padding]} {
+    remove_buffers {*}$padding
+}
+puts "hold: [llength $padding] cells from setup repair removed"
+
 # The delay cells are kept from synthesis and setup repair, and allowed here alone, where one of them
 # replaces a chain of two or three buffers. The margin is the ECO's target plus what routing took from
 # the ends near it (settings).

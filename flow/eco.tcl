@@ -47,9 +47,11 @@ set routed_pins [net_pins $block]
 # with 436 buffers and 96 resized cells for two failing ends.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
-# Setup at SS is repaired only where the hold cells have cost it
+# Setup at SS is repaired only where the hold cells have cost it, and hold again on the ends that this
+# repair broke
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 }
 
 # Legalize new and resized cells

@@ -5,7 +5,9 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_low-$signal_layer_high
 
-global_placement -timing_driven -density $place_density
+# The placer keeps none of its own timing buffers. At 1.1 GHz it kept about 3,400, and the repairs below
+# then reached the same slack with about 2,000 fewer cells in all.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 source flow/scan_stitch.tcl
 
@@ -13,7 +15,12 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# SLVT swaps first, since they add no cells, then sizing and buffers for what is left
+source flow/vt_swap.tcl
+set masters [swap_to_slvt $slvt_slack_place]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+restore_vt $masters $slvt_slack_place
 
 # Legal places, so that rails, taps and the grid can be judged on this database
 detailed_placement

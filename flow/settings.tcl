@@ -1,7 +1,8 @@
 # Flow settings by stage (um unless named)
 
 # Libraries
-set vt_list {L R}
+# SLVT cells are read with the others but barred, except in the setup repair that swaps them in.
+set vt_list {L R SL}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set macro_master fakeram_256x128
@@ -52,6 +53,14 @@ set port_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+# SLVT
+# Ends under these setup slacks get SLVT cells, and keep them only while that slack needs them. Clocks are
+# ideal at placement, and on release 1.1 timed at 1.1 GHz the tree cost the worst paths up to 22.3 ps
+# after reconvergence credit, hence 25 there. Behind the tree, the worst ends lost up to 9.6 ps from this
+# stage to the sign-off in the trials, and 20 keeps about 10 ps beyond that. Setup repair behind the tree
+# aims at the same 20 ps; at 30 it added about 1,400 buffers and 1,500 hold cells.
+set slvt_slack_place 25
+set slvt_slack_tree 20
 
 # Hold
 # On the routed layout of release 1.0, sign-off read hold at FF up to 6.7 ps worse than the flow on register

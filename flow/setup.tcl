@@ -29,4 +29,4 @@ foreach {corner tag} {ss SS ff FF} {
 }
 
 # Repair keeps to the cells that synthesis was given
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
