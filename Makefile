@@ -198,6 +198,16 @@ $(BUILD_DIR)/reports/setup_budget.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final
 		|| { tail -20 $(BUILD_DIR)/6_setup_budget.log; exit 1; }
 	cat $@
 
+# Mean M6 congestion of the global routes over each SRAM
+.PHONY: congestion-report
+congestion-report: $(BUILD_DIR)/reports/congestion_m6.txt
+
+$(BUILD_DIR)/reports/congestion_m6.txt: $(BUILD_DIR)/images/congestion.png $(BUILD_DIR)/final.def scripts/macro_congestion.py
+	$(PYTHON) scripts/macro_congestion.py $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/congestion_m6.csv \
+		--master fakeram_256x128 --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef > $@.new
+	mv $@.new $@
+	cat $@
+
 # Cells and leakage at TT by threshold voltage, SLVT cells by unit, and hold at FF on the ends that SLVT
 # cells feed, beside those of another layout's hold-shift run if HOLD_BEFORE names its hold_final.txt
 .PHONY: vt-report
@@ -241,6 +251,12 @@ $(VIEWS) &: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/$(DESIGN_TOP).spef
 
+# The 1.0 GHz bin: sign-off timing of the same layout at 1,000 ps, in a run of its own
+.PHONY: timing-1000
+TIMING_1000_OUT ?= build/signoff/$(DESIGN)_1000
+timing-1000:
+	FUNC_PERIOD_PS=1000 $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only slack --out $(TIMING_1000_OUT)
+
 # Sign-off: everything again from a clean checkout to GDS, then one whole run and the project's own checks.
 # The checks run even when the sign-off run fails, and the target fails if either does.
 signoff:
@@ -249,7 +265,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
-		equiv-final \
+		congestion-report equiv-final timing-1000 \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 

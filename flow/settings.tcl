@@ -63,12 +63,12 @@ set slvt_slack_place 25
 set slvt_slack_tree 20
 
 # Hold
-# On the routed layout of release 1.0, sign-off read hold at FF up to 6.7 ps worse than the flow on register
-# ends (0.8 ps at the median), the worst on ends fed from input ports. The block keeps 6 ps of hold for flat
-# timing at the top, so the ECO aims at 6 + 6.7, rounded up. Hold repair behind the tree aims further by
-# what routing took from the ends near its old margin on that layout, 6 ps (the 99th percentile of every
-# kind of end, register inputs the worst at 5.8), so that few ends are left for the ECO.
-set eco_hold_margin 13
+# On the routed layout of the 1.1 GHz trials, sign-off read hold at FF up to 7.7 ps worse than the flow on
+# register ends (0.7 ps at the median; 6.7 ps on release 1.0). The block keeps 6 ps of hold for flat timing
+# at the top, so the ECO aims at 6 + 7.7, rounded up. Hold repair behind the tree aims further by what
+# routing took from the ends near its old margin on release 1.0, 6 ps (the 99th percentile of every kind
+# of end, register inputs the worst at 5.8), so that few ends are left for the ECO.
+set eco_hold_margin 14
 set route_hold_loss 6
 set hold_margin [expr {$eco_hold_margin + $route_hold_loss}]
 
