@@ -6,8 +6,9 @@ color image as a guide. The registration unit sends tiles of 64 by 32 pixels, ha
 carry a 10-bit YCbCr 4:4:4 guide and iToF depth warped to the color grid. Each tile is written
 into one of two ping-pong tile buffers, gets four passes of confidence-weighted joint bilateral
 diffusion in place, and its 56 by 24 interior leaves on the output stream while the next tile is
-computed in the other buffer. The block is one flat ASAP7 level, ``softshell_dce``, closed at
-1.0 GHz at the slow corner with eight 256x128 single-port SRAMs.
+computed in the other buffer. The block is one flat ASAP7 level, ``softshell_dce``, with eight
+256x128 single-port SRAMs. It is closed at 1.1 GHz (909 ps) at the slow corner, and the same layout
+serves the 1.0 GHz bin, since a longer period only adds setup slack and hold does not depend on it.
 
 The ports, beat formats, configuration registers and reset behavior are given in the interface
 specification (*Softshell-DCE interface*). This document covers how the block works inside, the
@@ -237,9 +238,15 @@ There is one clock, ``clk``, and two modes.
 =====  ======  ========  ====================  ===================  ====================
 Mode   Period  scan_en   Input delay           Output delay         Uncertainty
 =====  ======  ========  ====================  ===================  ====================
-func   1.0 ns  0         400 ps                450 ps               30 ps setup, 8 ps hold
+func   909 ps  0         400 ps                450 ps               30 ps setup, 8 ps hold
 shift  5.0 ns  timed     40% (2,000 ps)        45% (2,250 ps)       30 ps setup, 8 ps hold
 =====  ======  ========  ====================  ===================  ====================
+
+The functional period is 909 ps for the 1.1 GHz grade. Setting ``FUNC_PERIOD_PS`` to 1000 times
+the 1.0 GHz bin with the same constraints, which ``make timing-1000`` does on the routed layout.
+The port delays are absolute times, so both bins give the neighbors the same 400 and 450 ps.
+Synthesis reads the constraints at 1,000 ps, which keeps the netlist of release 1.1 (at 909 ps it
+gave 1,297 more cells for about 11 ps on the worst estimated path).
 
 Port delays count from the mean clock arrival at the registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. Setup is timed at SS (0.63 V, 100 C) and hold at SS
@@ -251,22 +258,24 @@ its path into the first synchronizer flop is bounded to 300 ps and has no hold c
 Port budgets
 ~~~~~~~~~~~~
 
-The registration unit abuts the west end and takes 400 ps of the 1,000 ps cycle, and the write DMA
+The registration unit abuts the west end and takes 400 ps of the 909 ps cycle, and the write DMA
 lies past the east neighbor, so the outputs give up 450 ps. What is left to the block is then:
 
-* input: 1,000 - 400 - 30 (uncertainty) - about 40 (flop setup at SS) = about 530 ps from the pin
+* input: 909 - 400 - 30 (uncertainty) - about 40 (flop setup at SS) = about 440 ps from the pin
   to the first register,
-* output: 1,000 - 450 - 30 = 520 ps from the clock at the launching register to the pin, its
+* output: 909 - 450 - 30 = 429 ps from the clock at the launching register to the pin, its
   clock-to-output included.
+
+At 1.0 GHz both get 91 ps more.
 
 Both count from the mean clock arrival at the block's registers, so the tree's insertion delay
 costs the block nothing. Skew still counts, because an input register clocked early or an output
 register clocked late loses the difference. The
 minimum delays are zero on both sides. Each stream's pins, both directions of its handshake
 included, sit on the edge that faces its neighbor, so ``in_ready`` leaves on the west edge and
-``out_ready`` enters on the east edge. In the sign-off run of commit ``1bdeaa6`` every port path
-met its budget at every corner, and the registers on port paths lay within 29.4 ps of the mean
-clock arrival, against the 50 ps (5% of the period) that the sign-off command allows.
+``out_ready`` enters on the east edge. The sign-off command holds the registers on port paths to
+within 5% of the period of the mean clock arrival, 45 ps at 909 ps. The run records give the figures
+of each release.
 
 Floorplan
 ---------
@@ -413,15 +422,14 @@ clock-to-output and wire at FF give about 40 to 55 ps, so with no lead every SRA
 hold and need padding. Hold slack at an SRAM input moves one for one with the SRAM's clock arrival,
 so the clock script tries the nearest tree net ahead of the registers, works out the arrival that
 the target needs, and takes the nearest net that is early enough. The target is the worst input
-hold at FF on placement wires of at least 25 ps, which is the 19 ps margin of the hold repair (see
+hold at FF on placement wires of at least 26 ps, which is the 20 ps margin of the hold repair (see
 *Hold margin*) plus 6 ps that routing may take, so that no SRAM input needs a hold cell before or
 after routing. The lead costs the register-to-SRAM paths setup at SS, and a net is refused if
-their worst setup slack falls under 200 ps, a fifth of the period beyond the derate on the
-typical-only view. With the tree of commit ``cd1bcf8`` the nets near the SRAMs lead by too little
-(4.5 to 14.8 ps of input hold), so the branches hang on nets near the centre of the tree, 34 to
-151 um away. Every SRAM then reaches at least 25.6 ps of input hold and keeps at least 477 ps of
-setup. The clock script prints both figures for each SRAM. They rest on the typical-only SRAM view
-and are estimates. No cell in the block is SLVT.
+their worst setup slack falls under 200 ps, which is 22% of the period beyond the derate on the
+typical-only view. The nets near the SRAMs often lead by too little, so some branches hang on nets
+near the centre of the tree, up to about 120 um away. The clock script prints the input hold and
+setup of each SRAM, and the run record of each release gives them. They rest on the typical-only
+SRAM view and are estimates.
 
 Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
 are dealt into eight horizontal bands of equal count, and each band is chained west to east from
@@ -445,17 +453,33 @@ Hold margin
 
 Hold at FF is closed to at least +6 ps in both modes, not to zero. On this kit, flat timing at a
 top has read hold inside a block 4 to 6 ps worse than the block timed alone, so the 6 ps are left
-for the top. On the routed layout of release 1.0 the sign-off timer read hold at FF up to 6.7 ps
-worse than the router's extraction on register ends (0.8 ps at the median), so the hold ECO on the
-routed database pads every end under 6 + 6.7, rounded up to 13 ps.
+for the top. On the routed layouts of the 1.1 GHz trials the sign-off timer read hold at FF up to
+7.7 ps worse than the router's extraction on register ends (0.7 ps at the median; 6.7 ps on release
+1.0), so the hold ECO on the routed database pads every end under 6 + 7.7, rounded up to 14 ps.
 
-Hold is first repaired behind the tree on placement wires. Routing took up to 5.8 ps from the ends
-near that repair's margin (the 99th percentile of register inputs, the worst kind of end), so the
-repair behind the tree aims at 13 + 6 = 19 ps, and few ends are left for the ECO. Global routes
-price the long SRAM branches about twice as slow as the extraction after detailed routing (145 ps
-against 75 ps at FF for one branch), so hold is not repaired on global routes. ``make hold-shift``
+Hold is first repaired behind the tree on placement wires. On release 1.0 routing took up to 5.8 ps
+from the ends near that repair's margin (the 99th percentile of register inputs, the worst kind of
+end), so the repair behind the tree aims at 14 + 6 = 20 ps, and few ends are left for the ECO.
+Global routes price the long SRAM branches about twice as slow as the extraction after detailed
+routing (145 ps against 75 ps at FF for one branch), so hold is not repaired on global routes, and
+the hold cells that the setup repair there adds as it goes are taken out again. ``make hold-shift``
 measures both differences on each layout. Hold cells may be the HB delay cells, which synthesis and
 setup repair never use. One of them gives up to 37 ps at FF, where a BUFx2 gives about 14 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT cells, and the tree is LVT. SLVT cells come in only through setup
+repair, at placement and behind the tree. Each repair first swaps threshold voltages alone, with
+SLVT freed for the ends whose slack is under a threshold, and then repairs the rest by sizing and
+buffers with SLVT barred again. Every SLVT cell is then given back its old threshold voltage, or
+LVT, unless a path through it would fall under the threshold, the cells with most slack first. The
+thresholds are 25 ps at placement, where the clocks are still ideal and the tree cost the worst
+paths of release 1.1 up to 22.3 ps after reconvergence credit, and 20 ps behind the tree, where the
+worst ends lost up to 9.6 ps from that stage to sign-off in the trials. Hold repair runs after the
+swaps, and the ECO on the routed database uses no SLVT cell. The share stays about 1%, far under the
+specification's 25%, and ``make vt-report`` gives the count by unit, the leakage at TT and the hold
+at FF of the ends that SLVT cells feed.
 
 Verification
 ------------
