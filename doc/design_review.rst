@@ -61,7 +61,7 @@ fix now in the specification, and the test or run that covers it.
        FF (37 to 56 ps) does not cover it on a shared leaf net.
      - medium
      - Each SRAM clock pin gets its own buffer, hung on the nearest tree net that gives its inputs
-       at least 25 ps of hold at FF on placement wires while the register-to-SRAM setup keeps 200 ps
+       at least 26 ps of hold at FF on placement wires while the register-to-SRAM setup keeps 200 ps
        at SS. Drivers of SRAM pins are not SLVT, and about 1,100 hold cells are budgeted.
      - The clock script's SRAM input hold and setup, the clock report's SRAM offsets at FF, and hold
        at FF in sign-off (estimates, typical-only SRAM view).

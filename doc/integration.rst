@@ -3,12 +3,24 @@ Softshell-DCE integration notes
 
 Softshell-DCE is one flat ASAP7 block, ``softshell_dce``, that completes the depth of 64 by 32
 pixel tiles between a 128-bit input stream on its west edge and a 64-bit output stream on its east
-edge. It runs from one clock at 1.0 GHz, holds eight ``fakeram_256x128`` SRAMs, and sits in a
-strip between the ISP guide path to the north and the ToF front end to the south.
+edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the other, holds eight
+``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
+front end to the south. One layout serves both bins.
 
 Unless a figure says otherwise, it comes from release 1.1, the recording sign-off run of commit
 ``d7d0b92`` on a clean checkout, and from the views and reports that the same build wrote (run
 record *Release 1.1*).
+
+Speed grades
+------------
+
+The block is signed off at 909 ps in the ``func`` mode, and its routed layout is timed again at
+1,000 ps by the sign-off command in a run of its own. The top uses the same views for both bins and
+sets its own clock to the bin's period: 909 ps for 1.1 GHz and 1,000 ps for 1.0 GHz. The Liberty
+models' arcs do not depend on the period. The ``func`` SDC view is written at 909 ps, and with
+``FUNC_PERIOD_PS`` set to 1000 the block's constraints give the 1.0 GHz bin. The port delays are
+absolute times (400 ps in, 450 ps out) in both bins, so a neighbor designed for 1.0 GHz gets 91 ps
+less of the cycle at 1.1 GHz.
 
 Views
 -----
@@ -154,7 +166,7 @@ Modes
 =====  ======  ===============  =================================================================
 Mode   Period  ``scan_en``      Use
 =====  ======  ===============  =================================================================
-func   1.0 ns  low              operation
+func   909 ps  low              operation (1,000 ps in the 1.0 GHz bin)
 shift  5.0 ns  timed            scan shift and capture at the tester's rate
 =====  ======  ===============  =================================================================
 

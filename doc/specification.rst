@@ -424,12 +424,17 @@ so the clock script tries the nearest tree net ahead of the registers, works out
 the target needs, and takes the nearest net that is early enough. The target is the worst input
 hold at FF on placement wires of at least 26 ps, which is the 20 ps margin of the hold repair (see
 *Hold margin*) plus 6 ps that routing may take, so that no SRAM input needs a hold cell before or
-after routing. The lead costs the register-to-SRAM paths setup at SS, and a net is refused if
-their worst setup slack falls under 200 ps, which is 22% of the period beyond the derate on the
-typical-only view. The nets near the SRAMs often lead by too little, so some branches hang on nets
-near the centre of the tree, up to about 120 um away. The clock script prints the input hold and
-setup of each SRAM, and the run record of each release gives them. They rest on the typical-only
-SRAM view and are estimates.
+after routing. Because that hold rests on the typical-only view, the SRAM must also lead the
+earliest register that drives it by 20 ps at FF on the routed design, which the clock report checks,
+and the script asks 26 ps on placement wires. The lead costs the register-to-SRAM paths setup at SS,
+and a net is refused if their worst setup slack falls under 200 ps, which is 22% of the period beyond
+the derate on the typical-only view. The nets near the SRAMs often lead by too little, so some
+branches hang on nets near the centre of the tree, up to about 200 um away. Where no net gives an
+SRAM its lead, because a long branch wire costs more than the earlier net gains, the registers that
+drive it and are clocked within 26 ps of it get a clock buffer of their own on their leaf, which
+delays them by one buffer (26 ps at FF for the 16 registers behind ``a3`` in release 1.2). The clock script prints the input hold, lead and setup of each SRAM, and
+the run record of each release gives them. They rest on the typical-only SRAM view and are
+estimates.
 
 Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
 are dealt into eight horizontal bands of equal count, and each band is chained west to east from

@@ -30,13 +30,13 @@ estimate_parasitics -placement
 
 # SRAM clock branches
 # Each SRAM gets a buffer of its own at its clock pin, hung on the tree net nearest to it that leads the
-# registers driving its pins by enough. The lead is sized from the SRAM's own input hold: a net is taken
-# once the worst hold slack at the SRAM's inputs at FF reaches the target and the register-to-SRAM setup
-# slack at SS keeps its floor. The specification's clocking section derives both figures. A near net keeps
-# the branch wire short; a branch from the centre of the tree to a cluster at the end of the strip took
-# 75 ps of wire, which global routing priced at twice that.
+# registers driving its pins by enough. A net is taken once the worst hold slack at the SRAM's inputs at FF
+# and the SRAM's lead on the earliest of those registers reach their targets, and the register-to-SRAM
+# setup slack at SS keeps its floor. The specification's clocking section derives the figures. A near net
+# keeps the branch wire short; a branch from the centre of the tree to a cluster at the end of the strip
+# took 75 ps of wire, which global routing priced at twice that.
 set branch_buffer BUFx6f_ASAP7_75t_L
-set branch_tries 12
+set branch_tries 24
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -92,6 +92,7 @@ proc net_distance {block net x y} {
     return $nearest
 }
 
+set short_leads {}
 foreach sram $srams {
     set name [$sram getName]
     set sram_pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
@@ -136,24 +137,62 @@ foreach sram $srams {
         set setup [worst_slack $sram_pins slack_max]
         set sram_arrival [arrival_ff [get_pins $name/clk]]
         [$branch findITerm A] disconnect
+        set lead [expr {$earliest - $sram_arrival}]
         if {!$tries} {
             set branch_delay [expr {$sram_arrival - $arrival}]
-            set needed [expr {$sram_arrival - ($sram_hold_target - $hold)}]
+            set needed [expr {min($sram_arrival - ($sram_hold_target - $hold), $earliest - $sram_lead_target)}]
         }
         incr tries
-        if {$setup >= $sram_setup_floor && ($best eq "" || $hold > [lindex $best 1])} {
-            set best [list $feed $hold $setup $distance]
+        set short [expr {min($hold - $sram_hold_target, $lead - $sram_lead_target)}]
+        if {$setup >= $sram_setup_floor && ($best eq "" || $short > [lindex $best 5])} {
+            set best [list $feed $hold $setup $distance $lead $short]
         }
-        if {($hold >= $sram_hold_target && $setup >= $sram_setup_floor) || $tries >= $branch_tries} break
+        if {($short >= 0 && $setup >= $sram_setup_floor) || $tries >= $branch_tries} break
     }
     if {$best eq ""} { error "$name: no tree net keeps the setup floor" }
-    lassign $best feed hold setup distance
+    lassign $best feed hold setup distance lead
     [$branch findITerm A] connect $feed
     estimate_parasitics -placement
     if {$hold < $sram_hold_target} { puts "WARNING $name: best input hold [format %.1f $hold] ps is under the target" }
-    puts [format "SRAM clock %s: fed from %s %.1f um away, input hold %.1f ps at FF, input setup %.1f ps" \
-        $name [$feed getName] [expr {double($distance) / $dbu}] $hold $setup]
+    if {$lead < $sram_lead_target} { lappend short_leads $name }
+    puts [format "SRAM clock %s: fed from %s %.1f um away, input hold %.1f ps at FF, lead %.1f ps, input setup %.1f ps" \
+        $name [$feed getName] [expr {double($distance) / $dbu}] $hold $lead $setup]
     set_dont_touch [get_cells [$branch getName]]
+}
+
+# Registers that an SRAM cannot lead
+# Where no tree net gives an SRAM its lead, the registers that drive it and are clocked within the lead
+# target of it get a clock buffer of their own on their leaf, which delays them by that buffer. Their other
+# paths shift with them, and the repair below times them so.
+set lead_buffer BUFx4_ASAP7_75t_L
+foreach name $short_leads {
+    set label [string map {. _} $name]
+    set sram_arrival [arrival_ff [get_pins $name/clk]]
+    set sram_pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    set drivers {}
+    foreach start [get_fanin -to $sram_pins -startpoints_only] {
+        if {![get_property $start is_register_clock] || [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} continue
+        lappend drivers $start
+    }
+    set early {}
+    foreach start $drivers {
+        if {[arrival_ff $start] < $sram_arrival + $sram_lead_target} {
+            dict lappend early [[[sta::sta_to_db_pin $start] getNet] getName] $start
+        }
+    }
+    set count 0
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell $lead_buffer -load_pins $pins -buffer_name sram_lead_${label}_$count \
+            -net_name sram_lead_${label}_$count
+        incr count
+    }
+    estimate_parasitics -placement
+    set lead [expr {[tcl::mathfunc::min {*}[lmap start $drivers { arrival_ff $start }]] - [arrival_ff [get_pins $name/clk]]}]
+    set hold [worst_slack $sram_pins slack_min]
+    set setup [worst_slack $sram_pins slack_max]
+    if {$lead < $sram_lead_target} { puts "WARNING $name: lead [format %.1f $lead] ps is under the target" }
+    puts [format "SRAM clock %s: %d leaf buffers for %d registers, input hold %.1f ps at FF, lead %.1f ps, input setup %.1f ps" \
+        $name $count [llength [concat {*}[dict values $early]]] $hold $lead $setup]
 }
 
 # Trunk rule

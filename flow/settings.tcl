@@ -80,4 +80,7 @@ set reset_sync_instance *reset_sync
 # Each SRAM's clock is led until its inputs need no hold cells before or after routing, while the register
 # to SRAM paths keep a fifth of the period at SS beyond the derate on the SRAM's typical-only view.
 set sram_hold_target [expr {$hold_margin + $route_hold_loss}]
+# The SRAM's hold rests on its typical-only view, so each SRAM also leads the earliest register that drives
+# it by the 20 ps that the clock report asks at FF on the routed design, with the routing allowance on top.
+set sram_lead_target [expr {20 + $route_hold_loss}]
 set sram_setup_floor 200

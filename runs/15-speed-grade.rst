@@ -80,7 +80,31 @@ hold repair 1,552 cells: 56,794 cells for +14.7 ps in the flow. It was dropped.
 grade-7: the ECO's hold margin set from grade-5's hold-shift report (below), 14 ps in place of 13.
 Since the margin behind the tree and the SRAMs' hold target count from it, the tree stage changed
 too: 55,030 cells, 1,280 of them hold cells, +12.9 ps in the flow, and +12.0 ps setup and +13.9 ps
-hold at sign-off (``--only slack``). This is the flow of release 1.2.
+hold at sign-off (``--only slack``).
+
+record-4: ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 2350efb, which holds
+grade-7's flow, ended in SIGNOFF PASS (28 checks) with the same figures, but the clock report, one of
+the project's own checks, failed::
+
+    buffers.a2.macro           134         172.9           183.7            32.4           10.8
+    buffers.a3.macro           134         176.5           183.5            27.9            6.9
+    buffers.b3.macro           134         176.6           183.5            28.5            6.9
+    FAIL: buffers.a2.macro: clocked 10.8 ps ahead of its earliest register at FF, under 20 ps
+
+Since release 1.1 the clock script chose each SRAM's branch by the SRAM's input hold alone, and in
+this tree the registers that drive ``a2``, ``a3`` and ``b3`` sit up to 160 um away, so their wires
+cover the SRAMs' hold (35 to 37 ps on placement wires) with little lead. The clock report still asks
+20 ps of lead, because the hold figure rests on the typical-only SRAM view. The check stays as it
+is, and the flow now meets it (grade-8).
+
+grade-8: the clock script also asks each SRAM to lead the earliest register that drives it by 26 ps
+on placement wires (20 ps for the check and 6 ps for routing), and scores each tree net by the
+smaller margin of hold and lead. No net gave ``a3`` more than 16.4 ps, because a branch from an
+earlier net runs 150 to 200 um and its wire costs more than the net gains, and a larger branch
+buffer did not help (14.9 ps with BUFx16f). So the 16 registers that drive ``a3`` within 26 ps of
+its clock got a buffer of their own on their two leaves, which raised the lead to 42.3 ps. The
+clock report then passed, with a2 the closest at 21.7 ps routed: 55,110 cells, 1,364 hold cells,
++16.8 ps and +14.2 ps in the flow. This is the flow of release 1.2.
 
 ==========  ==================  =======  =======  ========  =======  =====  =========
 Run         Change              Cells    Area     Setup     Hold FF  SLVT   Hold cells
@@ -92,6 +116,7 @@ grade-4     placer buffers off  54,645   9,473.3  +4.4      +13.2    299    917
 grade-5     SLVT under 20 ps    54,654   9,474.7  +13.75    +13.4    463    912
 grade-6     both at 30 ps       56,794   9,637.2  +14.7     +13.4    504    1,648
 grade-7     ECO hold margin 14  55,030   9,500.3  +12.9     +14.2    551    1,280
+grade-8     SRAM lead 26 ps     55,110   9,508.3  +16.8     +14.2    504    1,364
 ==========  ==================  =======  =======  ========  =======  =====  =========
 
 Setup and hold are the flow's, at 909 ps. Sign-off read grade-4 at -0.8 ps, grade-5 at +9.1 ps

@@ -4,7 +4,9 @@ Runs
 Each run that decided something has a record beside this table. Slack is setup at SS and hold at
 FF, in ps, from the flow's own timing unless the stage says sign-off. Placement figures use ideal
 clocks and placement wires. Overflow counts gcell edges over the real track capacity after global
-routing, DRC the router's markers after detailed routing. Area is the standard-cell area without
+routing, DRC the router's markers after detailed routing. From timing-12 on, slack is at 909 ps, and
+the grade trials ran on working trees over the commit given, whose flow the commit
+named for grade-5 and grade-7 then took in. Area is the standard-cell area without
 macros, fill or taps, in um2. Runs route-1 and signoff-1 were made on commit 75cd4f9 with the two
 floorplan changes that commit b7b3256 then took in (macros on the M4 track grid and one site
 between back-to-back macros), because without them detailed routing could not reach the SRAM pins.
@@ -37,6 +39,14 @@ timing-11       cd1bcf8  sign-off timing      +38.5     0       +15.4     -     
 record-3        d7d0b92  sign-off, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.1
 release-3       73290a8  release, PASS        +38.5     0       +15.4     0         0      9,585   Release 1.1
 draws-2         73290a8  DRC draws            -         -       -         -         0      -       Release 1.1
+timing-12       73290a8  setup budget, 909    -62.3     -7,554  -         -         -      9,585   Speed grade 1.1 GHz
+grade-1         1991e32  ECO, routed, 909     +9.8      0       +13.3     0         0      9,757   Speed grade 1.1 GHz
+grade-2         1991e32  ECO, routed, 909     +12.9     0       +13.4     0         0      9,624   Speed grade 1.1 GHz
+grade-3         1991e32  ECO, routed, 909     +14.1     0       +13.1     0         0      9,615   Speed grade 1.1 GHz
+grade-4         1991e32  ECO, routed, 909     +4.4      0       +13.2     0         0      9,473   Speed grade 1.1 GHz
+grade-5         c8a7b14  sign-off, 909        +9.1      0       +12.0     0         0      9,475   Speed grade 1.1 GHz
+grade-6         1991e32  ECO, routed, 909     +14.7     0       +13.4     0         0      9,637   Speed grade 1.1 GHz
+grade-7         7d0bddb  sign-off timing, 909 +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

@@ -21,6 +21,7 @@ FAMILIES = {
     "output": "port",
     "clkbuf": "clock",
     "sram_clock_driver": "clock",
+    "sram_lead": "clock",
 }
 
 LOAD_ORDER = ["sram", "port", "scan_si", "scan_enable", "register_d", "clock_gate",
@@ -208,7 +209,7 @@ def main():
             continue
         stage = next((name for name, names in stages if inst in names), "final")
         kinds = end_kinds(inst, family, {inst})
-        if family in ("clkbuf", "sram_clock_driver"):
+        if family in ("clkbuf", "sram_clock_driver", "sram_lead"):
             kind = "clock"
         else:
             kind = next((item for item in LOAD_ORDER if item in kinds), "none")
