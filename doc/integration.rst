@@ -7,9 +7,9 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.1, the recording sign-off run of commit
-``d7d0b92`` on a clean checkout, and from the views and reports that the same build wrote (run
-record *Release 1.1*).
+Unless a figure says otherwise, it comes from release 1.2, the recording sign-off run of commit
+``67516d5`` on a clean checkout (record-5), and from the views and reports that the same build
+wrote (run record *Release 1.2*).
 
 Speed grades
 ------------
@@ -85,24 +85,26 @@ less setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               246.8 ps      151.3 ps
-latest register                 292.4 ps      190.5 ps
-mean over 14,753 registers      264.5 ps      165.2 ps
-SRAM clock pins                 84.1 to       49.8 to
-                                229.5 ps      153.1 ps
+earliest register               295.4 ps      184.3 ps
+latest register                 342.4 ps      221.0 ps
+mean over 14,753 registers      306.4 ps      198.5 ps
+SRAM clock pins                 88.5 to       53.4 to
+                                263.7 ps      175.8 ps
 ==============================  ============  ============
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
 at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
-takes its clock from the nearest tree net that gives its inputs enough hold, so the leads differ:
-``a0`` hangs on the root net near the ``clk`` pin and leads its registers by about 120 ps at FF,
-the others by 27 to 59 ps. These arrivals stay inside the block, since no SRAM pin reaches a port.
+takes its clock from the nearest tree net that gives its inputs enough hold and a lead of at least
+20 ps at FF, so the leads differ: ``a0`` and ``b0`` hang on the root net and lead their registers by
+about 138 ps at FF, the others by 21.7 to 106.7 ps. The 16 registers that drive ``a3`` earliest have
+a clock buffer of their own on their leaf, since no tree net near ``a3`` led them by enough. These
+arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (264.5 ps at SS and 165.2 ps at FF after the pin edge).
+registers (306.4 ps at SS and 198.5 ps at FF after the pin edge). They are the same in both bins.
 
 ===========================  =========================================================
 Item                         Budget
@@ -118,31 +120,31 @@ clock uncertainty            30 ps setup, 8 ps hold
 ``make view-report`` reads the four Liberty models at 20 ps of clock and input slew and 10 fF of
 load. Its times count from the clock edge at the ``clk`` pin.
 
-=======================  ======================  ======================  ==================
-Figure                   func SS                 func FF                 shift FF
-=======================  ======================  ======================  ==================
-worst input setup        192.4 ps (out_ready)    85.5 ps (out_ready)     254.2 ps (scan_en)
-worst input hold         176.4 ps (in_data[35])  127.5 ps (in_data[38])  127.5 ps (in_data[38])
-latest clock-to-output   655.5 ps (out_data[5])  362.3 ps (out_valid)    362.3 ps
-earliest clock-to-output 494.9 ps (scan_out[7])  290.3 ps (scan_out[7])  290.3 ps
-=======================  ======================  ======================  ==================
+=======================  ======================  =======================  ===================
+Figure                   func SS                 func FF                  shift FF
+=======================  ======================  =======================  ===================
+worst input setup        102.8 ps (out_ready)    50.5 ps (out_ready)      573.0 ps (scan_en)
+worst input hold         226.4 ps (in_data[3])   154.8 ps (in_data[114])  154.8 ps (in_data[114])
+latest clock-to-output   641.0 ps (out_data[8])  379.5 ps (out_data[8])   379.5 ps
+earliest clock-to-output 468.4 ps (scan_out[0])  291.0 ps (scan_out[0])   291.0 ps
+=======================  ======================  =======================  ===================
 
-Against the budgets this leaves, at SS, an input that arrives 400 ps after the mean arrival
-(664.5 ps after the pin edge) 143 ps ahead of the 807.6 ps that ``out_ready`` needs, and the latest
-output 159 ps ahead of the 814.5 ps at which the receiver's 450 ps begin. At FF an input that
-changes at the mean arrival (165.2 ps) holds 38 ps longer than ``in_data[38]`` needs, and the
-earliest output changes 125 ps after the mean arrival. In the shift mode at SS, ``scan_en`` needs
-573.2 ps of setup against 5 ns. The 30 ps and 8 ps of uncertainty are the top's to apply, as are
-its own wires to the pins.
+Against the budgets this leaves, at SS and 909 ps, an input that arrives 400 ps after the mean
+arrival (706.4 ps after the pin edge) 99.8 ps ahead of the 806.2 ps that ``out_ready`` needs, and
+the latest output 124.4 ps ahead of the 765.4 ps at which the receiver's 450 ps begin. In the 1.0
+GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (198.5 ps) holds 43.7 ps
+longer than ``in_data[114]`` needs, and the earliest output changes 92.5 ps after the mean arrival.
+In the shift mode at SS, ``scan_en`` needs 1,222.6 ps of setup against 5 ns. The 30 ps and 8 ps of
+uncertainty are the top's to apply, as are its own wires to the pins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 181.2 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 197.9 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The top should time ``rst_n`` the same way and ignore those arcs.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +15.4 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +13.4 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -156,9 +158,10 @@ Under them lie an M8 mesh (1.6 um at 24 um), M7 straps, an M5 and M6 mesh and th
 with a grid of M5 straps over each SRAM onto its own M4 rails.
 
 The specification allows a static IR drop of 3% of the supply on each rail, with 3 mW assumed for
-each SRAM. At the workload's power of 81.5 mW the block drops 1.06% (7.5 mV of 0.7 V), fed at its
-own M9 pins. That leaves 1.94% of the supply (13.5 mV) to the top's grid down to those pins, since
-the drops of the two levels add.
+each SRAM. At the workload's power at 1.1 GHz, 87.3 mW, the block drops 1.33% (9.3 mV of 0.7 V),
+fed at its own M9 pins. That leaves 1.67% of the supply (11.7 mV) to the top's grid down to those
+pins, since the drops of the two levels add. The sign-off measures power only at the signed-off
+period, so the 1.0 GHz bin's figure was not measured. It is lower, since the same work takes longer.
 
 Modes
 -----

@@ -47,9 +47,13 @@ grade-4         1991e32  ECO, routed, 909     +4.4      0       +13.2     0     
 grade-5         c8a7b14  sign-off, 909        +9.1      0       +12.0     0         0      9,475   Speed grade 1.1 GHz
 grade-6         1991e32  ECO, routed, 909     +14.7     0       +13.4     0         0      9,637   Speed grade 1.1 GHz
 grade-7         7d0bddb  sign-off timing, 909 +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
+record-4        2350efb  sign-off, PASS; own  +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
+                         clock report failed
+grade-8         67516d5  sign-off timing, 909 +28.8     0       +13.4     0         0      9,508   Speed grade 1.1 GHz
+record-5        67516d5  sign-off, PASS       +28.8     0       +13.4     0         0      9,508   Release 1.2
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-3.
+from record-5.
