@@ -95,5 +95,36 @@ The reports that write figures fail on a bad input: ``scripts/vt_report.py`` sto
 one master renamed to ``SDFHx1_ASAP7_75t_XL`` and on a Liberty list without LVT, and
 ``scripts/macro_congestion.py`` on an empty map.
 
-Not run or not judged here: antenna rules (the kit has none), DRC on the 360 windows that this
-run's draw did not reach, power at 1.0 GHz, and flat timing at a top, which only the top can run.
+Release run (release-4)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit 0c1fc50, which adds the recorded figures, the
+pictures and the documents to 67516d5, with an empty build folder. It ran the sign-off command with
+the release bars, under which nothing may be open, and compared the figures with
+``runs/signoff.csv``. It took about 40 minutes, since two DRC draws ran beside it. The verdict was::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tile_cycles=4118 synth_cells=51345 die_area_um2=40190 core_area_um2=38046
+      cell_area_um2=9508.3 wire_length_um=5.5078e+05 power_mw=87.309 period_ns=0.909
+      setup_slack_ns=0.02882 hold_slack_ns=0.013419 timed_endpoints=76056 exceptions=5
+      excepted_endpoints=4 max_delays_ns=0.3
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check, the chain check on the routed design, the reports, the proof of the final netlist
+(EQUIVALENT in 21.9 s) and the slack check at 1,000 ps (+119.8 ps setup) passed after it. The
+census, clock, path, setup budget, view, Vt and congestion reports came out identical to record-5.
+
+DRC draws
+---------
+
+Two more draws of the deck ran on the routed layout of record-5, which equals the release run's,
+each with its own ``--out`` (``signoff run --only drc --seed N``, seeds 1 and 2). Both passed, and
+``scripts/drc_windows.py`` tallied the windows of the three draws::
+
+    softshell_dce_full: 91 windows, 91 new, 91 of 451 so far, 0 markers beyond the stock rules, 51716 stock markers
+    drc_seed1: 91 windows, 54 new, 145 of 451 so far, 0 markers beyond the stock rules, 51193 stock markers
+    drc_seed2: 91 windows, 33 new, 178 of 451 so far, 0 markers beyond the stock rules, 51945 stock markers
+    covered 178 of 451 windows (39.5%)
+
+Not run or not judged here: antenna rules (the kit has none), DRC on the 273 windows that no draw of
+release 1.2 reached, power at 1.0 GHz, and flat timing at a top, which only the top can run.

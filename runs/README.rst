@@ -51,6 +51,8 @@ record-4        2350efb  sign-off, PASS; own  +12.0     0       +13.9     0     
                          clock report failed
 grade-8         67516d5  sign-off timing, 909 +28.8     0       +13.4     0         0      9,508   Speed grade 1.1 GHz
 record-5        67516d5  sign-off, PASS       +28.8     0       +13.4     0         0      9,508   Release 1.2
+release-4       0c1fc50  release, PASS        +28.8     0       +13.4     0         0      9,508   Release 1.2
+draws-3         67516d5  DRC draws            -         -       -         -         0      -       Release 1.2
 ==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

@@ -54,7 +54,7 @@ and power views are estimates. The RTL is frozen at commit `5cca401`.
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (1.2) | 79.6% (b1), 81.1% (a2) | 81.6% (b1), 81.1% (a2) | 80.8% (b1), 81.5% (a2) | global-route map, `make congestion-report` |
-| DRC, LVS | clean | 0 markers beyond stock rules in every draw (263 of 451 windows), LVS clean | the same in four draws (204 of 451 windows), LVS clean | the same in the run's draw (91 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | 0 markers beyond stock rules in every draw (263 of 451 windows), LVS clean | the same in four draws (204 of 451 windows), LVS clean | the same in three draws (178 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -62,9 +62,10 @@ What is open or qualified:
 - DRC runs on 91 of the die's 451 windows a run, drawn by the sign-off command with a weight on
   signal wires. Ten draws on release 1.0 together reached 263 windows (58.3%), and four draws on
   release 1.1 reached 204 (45.2%), every one of the lane region's and few over the SRAM clusters and
-  the end regions, which hold few signal wires and are drawn rarely. No draw found a marker beyond
-  the stock rules, but DRC over the whole die stays open (run record *DRC and mutant draws*). The
-  SLVT cells of release 1.2 sit in the lanes, which the draws reach most.
+  the end regions, which hold few signal wires and are drawn rarely. Three draws on release 1.2
+  reached 178 (39.5%). No draw found a marker beyond the stock rules, but DRC over the whole die
+  stays open (run record *DRC and mutant draws*). The SLVT cells of release 1.2 sit in the lanes,
+  which the draws reach most.
 - Hold at FF is +13.4 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
 - The sign-off's rtl check rests on random cycles for 1,370 of 45,439 compare points in the lanes'
@@ -92,6 +93,13 @@ both bins, since setup only gains at 1.0 GHz and hold does not depend on the per
 its clock to 909 ps for the 1.1 GHz bin and to 1,000 ps for the 1.0 GHz bin, and uses the same views
 for both, listed under release 1.1. The [integration notes](doc/integration.rst) give the clock
 insertion, SRAM clock arrivals, port timing, hold margin and power at 1.1 GHz.
+
+Release 1.2 is commit `0c1fc50`. Its `make signoff` on a clean checkout ran the sign-off command with
+the release bars (`--release`, nothing open), compared the figures with `runs/signoff.csv`, and
+ended in **SIGNOFF PASS** (29 checks passed), with every own check, report, the final proof and the
+timing at 1.0 GHz passing after it (release-4, run record *Release 1.2*). Its figures, census and
+reports equal those of the recording run in the table above. Two more DRC draws on its layout
+brought the windows checked to 178 of 451, with no marker beyond the stock rules.
 
 ## Release 1.1
 
