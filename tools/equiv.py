@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Prove a netlist equal to the RTL with eqcheck, in functional mode."""
 import argparse
-import filecmp
+import hashlib
 import glob
 import json
 import os
@@ -70,8 +70,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("top")
     parser.add_argument("file_list", help="RTL file list, as synthesis reads it")
-    parser.add_argument("sdc")
-    parser.add_argument("synth_netlist", help="netlist of the flow's synthesis, which the stages must match")
+    parser.add_argument("synth_netlist", help="netlist of the flow's synthesis")
+    parser.add_argument("hints", help="stages and gating hints of that synthesis run")
     parser.add_argument("netlist", help="netlist to prove, without the removed ports")
     parser.add_argument("out_dir")
     parser.add_argument("--clock", action="append", required=True)
@@ -92,24 +92,31 @@ def main():
     # eqcheck refuses paths through links and inputs in its own folder
     work = os.path.realpath(args.out_dir)
     inputs = os.path.join(work, "in")
-    synth_dir = os.path.join(work, "synth")
     shutil.rmtree(inputs, ignore_errors=True)
     os.makedirs(inputs)
-    os.makedirs(synth_dir, exist_ok=True)
     for name in ("job.yaml", "report.json", "eqcheck.log", "eqcheck.out"):
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
 
-    # Synthesis again with its inner stages as hints
-    env = dict(os.environ, THREADS=str(args.threads))
-    stages = os.path.join(inputs, "stages")
-    command = ["gatesyn", "tools/synth.tcl", args.top, args.file_list, args.sdc, synth_dir, stages]
-    with open(os.path.join(synth_dir, "1_synth.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0:
-        fail(f"synthesis for the stages exited {result.returncode}, see {synth_dir}/1_synth.log")
-    if not filecmp.cmp(os.path.join(synth_dir, "synth.v"), args.synth_netlist, shallow=False):
-        fail(f"synthesis gave another netlist than {args.synth_netlist}, so the RTL or script changed: rerun the flow")
+    # The flow's synthesis wrote its stages and gating hints beside its netlist, and the make recipe stamped
+    # them with that netlist's hash, so hints from another run are refused.
+    stamp = os.path.join(args.hints, "netlist.sha256")
+    try:
+        with open(stamp) as handle:
+            stamped = handle.read().split()[0]
+    except (OSError, IndexError):
+        fail(f"no netlist hash in {stamp}")
+    with open(args.synth_netlist, "rb") as handle:
+        actual = hashlib.sha256(handle.read()).hexdigest()
+    if stamped != actual:
+        fail(f"the hints in {args.hints} belong to another netlist than {args.synth_netlist}: rerun synthesis")
+    needed = []
+    with open(os.path.join(args.hints, "hints.lec")) as handle:
+        for line in handle:
+            if line.startswith("# the job needs "):
+                needed.append(line[len("# the job needs "):].strip())
+    hints = os.path.join(inputs, "hints")
+    shutil.copytree(args.hints, hints, symlinks=False)
 
     # Reference
     command = ["gatesyn", "ref", "--top", args.top, "--threads", str(args.threads)]
@@ -137,7 +144,8 @@ def main():
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
         f"constants: {constants}" if constants else None,
-        "hints: ['in/stages']",
+        "hints: ['in/hints']",
+        *needed,
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",

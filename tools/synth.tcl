@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR [STAGES_DIR]
-lassign $argv top file_list sdc out_dir stages_dir
+# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+lassign $argv top file_list sdc out_dir
 
 set platform $::env(PLATFORM_DIR)
 set vt_list [expr {[info exists ::env(SYNTH_VT)] ? $::env(SYNTH_VT) : "L R"}]
@@ -31,6 +31,15 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
+# Clock gates
+# Registers that share an enable get a library gate in place of their hold multiplexer where at least
+# SYNTH_GATE_MIN_BITS bits share it; the specification's clocking section derives the figure from the gate's
+# own power. Port registers stay on the free clock, so that their arrivals keep the port budgets and the
+# input hold of release 1.2. The test enable is tied here and joined to scan_en by the scan swap.
+set gate_min_bits [expr {[info exists ::env(SYNTH_GATE_MIN_BITS)] ? $::env(SYNTH_GATE_MIN_BITS) : 4}]
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_min_bits \
+    -except {loader/head* loader/spare* loader/ready_q packer/out_*}
+
 # Design
 set files {}
 set handle [open $file_list]
@@ -43,12 +52,11 @@ read_rtl -top $top {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-# Inner stages guide the equivalence check and leave the netlist as it is
-if {$stages_dir ne ""} {
-    synthesize -stages $stages_dir
-} else {
-    synthesize
-}
+# The inner stages and the gating hints guide the equivalence check; the stages leave the netlist as it is,
+# and the hints belong to this run's netlist alone.
+file delete -force $out_dir/hints
+synthesize -stages $out_dir/hints
+write_hints $out_dir/hints
 report_results
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells_by_module.txt

@@ -2,7 +2,7 @@
 
 THREADS ?= 8
 
-# Synthesis: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+# Synthesis: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR, which also writes OUT_DIR/hints
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 
@@ -13,7 +13,7 @@ PNR_RUN = laypnr -exit -threads $(THREADS)
 UNMATCHED_SDC = SDC-002|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0473| not found
 
 # Equivalence: RTL against a netlist in functional mode, scan_en held low and scan_out removed on both sides
-# tools/equiv.py TOP FILE_LIST SDC SYNTH_NETLIST NETLIST OUT_DIR
+# tools/equiv.py TOP FILE_LIST SYNTH_NETLIST HINTS NETLIST OUT_DIR
 EQUIV_BUDGET ?= 240
 EQUIV_RUN = $(PYTHON) tools/equiv.py --clock clk --constant scan_en=0 --remove-port scan_out \
 	--macro fakeram_256x128 --threads $(THREADS) --budget $(EQUIV_BUDGET)
