@@ -25,6 +25,21 @@ proc output_net {block flop} {
     return $net
 }
 
+# A flop is behind a clock gate if a gate stands between it and the clk port.
+proc behind_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc port_buffer {block port} {
     foreach pin [[[$block findBTerm $port] getNet] getITerms] {
         if {[$pin isOutputSignal]} { return [$pin getInst] }
@@ -33,6 +48,7 @@ proc port_buffer {block port} {
 }
 
 set leaf_changes 0
+set moved_heads 0
 set orders {}
 dict for {chain names} $chains {
     set flops [lmap name $names { $block findInst $name }]
@@ -56,6 +72,16 @@ dict for {chain names} $chains {
         foreach member [lindex $group 1] { lappend order [lindex $member 0] }
     }
     incr leaf_changes [expr {[dict size $leaves] - 1}]
+
+    # Chain head
+    # The first flop of a chain stays on a free branch, so that a gate's delay never moves the clock that
+    # scan_in is timed against. The first such flop in the order moves to the front.
+    set head [lsearch -exact [lmap flop $order { behind_gate $flop }] 0]
+    if {$head < 0} { error "chain $chain has no flop on a free branch of the tree" }
+    if {$head > 0} {
+        set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+        incr moved_heads
+    }
 
     # Relink: the scan_in net feeds the first flop, each QN the next SI, and the last QN the scan_out buffer
     set feed [[[lindex $flops 0] findITerm SI] getNet]
@@ -96,4 +122,4 @@ dict for {chain names} $orders {
     foreach name $names { puts $handle "$chain $name" }
 }
 close $handle
-puts "scan chains by leaf: $leaf_changes links between leaves, $removed unloaded buffers removed"
+puts "scan chains by leaf: $leaf_changes links between leaves, $moved_heads heads moved off gated branches, $removed unloaded buffers removed"

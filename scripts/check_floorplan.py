@@ -138,6 +138,30 @@ def trace_chains(components, nets):
     return chains
 
 
+def gate_above(flop, components, nets):
+    # The clock gate between a flop and the clk port, if any, found by walking its clock net to the driver
+    driver_of = {}
+    for name, net in nets.items():
+        for inst, pin in net["pins"]:
+            if inst != "PIN" and pin in ("Y", "GCLK"):
+                driver_of[name] = inst
+    net_of = {}
+    for name, net in nets.items():
+        for inst, pin in net["pins"]:
+            net_of[(inst, pin)] = name
+    current = net_of.get((flop, "CLK"))
+    seen = set()
+    while current and current not in seen:
+        seen.add(current)
+        driver = driver_of.get(current)
+        if driver is None:
+            return None
+        if components.get(driver, ("",))[0].startswith("ICG"):
+            return driver
+        current = net_of.get((driver, "A"))
+    return None
+
+
 def check(def_path, settings_path, lef_paths, with_chains):
     settings = read_settings(settings_path)
     sizes = read_lef_sizes(lef_paths)
@@ -253,6 +277,9 @@ def check(def_path, settings_path, lef_paths, with_chains):
         for index, (members, ends) in sorted(chains.items()):
             expect(ends == [f"scan_out[{index}]"], f"chain {index} ends at {ends or 'no port'}")
             expect(not any(synchronizer.match(flop) for flop in members), f"chain {index} holds a synchronizer flop")
+            if members:
+                gate = gate_above(members[0], components, nets)
+                expect(gate is None, f"chain {index} starts at {members[0]}, behind the clock gate {gate}")
         lengths = [len(members) for members, _ in chains.values()]
         if lengths:
             notes.append(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
