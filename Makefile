@@ -50,7 +50,8 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/rtl.f
 	$(SYNTH_ENV) $(SYNTH_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR) > $(BUILD_DIR)/1_synth.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(BUILD_DIR)/1_synth.log || true
+	sha256sum $(BUILD_DIR)/synth.v > $(BUILD_DIR)/hints/netlist.sha256
+	@grep -E 'FLOW-040|SEQ-011' $(BUILD_DIR)/1_synth.log || true
 
 $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null \
@@ -251,11 +252,38 @@ $(VIEWS) &: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN_TOP).gds
 	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/$(DESIGN_TOP).spef
 
-# The 1.0 GHz bin: sign-off timing of the same layout at 1,000 ps, in a run of its own
-.PHONY: timing-1000
-TIMING_1000_OUT ?= build/signoff/$(DESIGN)_1000
-timing-1000:
-	FUNC_PERIOD_PS=1000 $(SIGNOFF_RUN) signoff/$(DESIGN).toml --only slack --out $(TIMING_1000_OUT)
+# The 1.0 GHz bin: sign-off timing and power of the same layout at 1,000 ps, with the workload run at
+# that period, in a run of its own
+.PHONY: bin-1000 power-steady tile-window power-report
+BIN_1000_OUT ?= build/signoff/$(DESIGN)_1000
+bin-1000:
+	FUNC_PERIOD_PS=1000 $(SIGNOFF_RUN) signoff/$(DESIGN)_1000.toml --only slack,power --out $(BIN_1000_OUT)
+
+# Power over the steady tiles alone, and the check that its window matches the bench's tile times
+STEADY_OUT ?= build/signoff/$(DESIGN)_steady
+power-steady:
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_steady.toml --only power --out $(STEADY_OUT)
+
+TILE_WINDOW_DIR = $(CHECK_DIR)/tile_window
+tile-window: $(DESIGN_JSON) scripts/tile_window.sv scripts/check_tile_window.py $(SRAM_MODEL) $(CLOCK_GATE_MODEL)
+	@test -n "$(RTL_FILES)" || $(NO_RTL)
+	@mkdir -p $(TILE_WINDOW_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(SRAM_MODEL) -v $(CLOCK_GATE_MODEL) tb/softshell_dce_tb.sv scripts/tile_window.sv \
+		$(SIM_TOP) tile_window +test=workload +period_ns=0.909 > $(TILE_WINDOW_DIR)/sim.log 2>&1 \
+		|| { tail -20 $(TILE_WINDOW_DIR)/sim.log; exit 1; }
+	$(PYTHON) scripts/check_tile_window.py $(TILE_WINDOW_DIR)/sim.log signoff/$(DESIGN)_steady.toml
+
+# Power by kind, unit, tree level and gate, and register activity, from the sign-off runs
+power-report: $(BUILD_DIR)/final.def scripts/power_report.py
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) scripts/power_report.py $(SIGNOFF_OUT) $(BUILD_DIR)/final.def --macro-mw 3.0 \
+		--label " at 909 ps, whole workload" > $(BUILD_DIR)/reports/power.txt.new
+	$(PYTHON) scripts/power_report.py $(STEADY_OUT) $(BUILD_DIR)/final.def --macro-mw 3.0 --groups 0 \
+		--label " at 909 ps, steady tiles" >> $(BUILD_DIR)/reports/power.txt.new
+	$(PYTHON) scripts/power_report.py $(BIN_1000_OUT) $(BUILD_DIR)/final.def --macro-mw 3.0 --groups 0 \
+		--label " at 1,000 ps, whole workload" >> $(BUILD_DIR)/reports/power.txt.new
+	mv $(BUILD_DIR)/reports/power.txt.new $(BUILD_DIR)/reports/power.txt
+	cat $(BUILD_DIR)/reports/power.txt
 
 # Sign-off: everything again from a clean checkout to GDS, then one whole run and the project's own checks.
 # The checks run even when the sign-off run fails, and the target fails if either does.
@@ -265,7 +293,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
-		congestion-report equiv-final timing-1000 \
+		congestion-report equiv-final tile-window bin-1000 power-steady power-report \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 
@@ -301,7 +329,7 @@ define equiv_stage
 	@mkdir -p $(2)
 	EQUIV_DIR=$(2) EQUIV_STAGE=$(1) $(PNR_RUN) -log $(2)/write_netlist.log flow/write_netlist.tcl > /dev/null \
 		|| { tail -20 $(2)/write_netlist.log; exit 1; }
-	$(SYNTH_ENV) $(EQUIV_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f constraints/func.sdc $(BUILD_DIR)/synth.v \
+	$(EQUIV_RUN) $(DESIGN_TOP) $(BUILD_DIR)/rtl.f $(BUILD_DIR)/synth.v $(BUILD_DIR)/hints \
 		$(2)/$(1)_func.v $(2)
 endef
 
