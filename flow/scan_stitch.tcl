@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
     }
 }
 set flops [lsort -integer -index 2 $flops]
+source flow/scan_head.tcl
 set count [llength $flops]
 set chains_file [open $build_dir/scan_chains.txt w]
 
@@ -17,6 +18,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set band [lsort -integer -index 1 [lrange $flops $first $last]]
+
+    # The first flop of the chain is the westmost one on a free branch of the clock.
+    set head [lsearch -exact [lmap item $band { behind_gate [lindex $item 0] }] 0]
+    if {$head < 0} { error "band $chain has no flop on a free branch of the clock" }
+    set band [linsert [lreplace $band $head $head] 0 [lindex $band $head]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]
