@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/report_stage.tcl
 source flow/modes.tcl
 read_db $build_dir/3_place.odb
+set_opt_config -spend_slack $spend_slack -area_per_power $area_per_power
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_low-$signal_layer_high -clock $clock_layer_low-$signal_layer_high

@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/report_stage.tcl
 source flow/modes.tcl
 read_db $build_dir/5_2_route.odb
+set_opt_config -spend_slack $spend_slack -area_per_power $area_per_power
 set ::clock_tree_built 1
 read_modes
 source $platform/setRC.tcl

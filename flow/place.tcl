@@ -1,6 +1,7 @@
 # Global placement and first scan stitching
 source flow/setup.tcl
 read_db $build_dir/2_floorplan.odb
+set_opt_config -spend_slack $spend_slack -area_per_power $area_per_power
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_low-$signal_layer_high

@@ -53,6 +53,12 @@ set port_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+
+# Power
+# Placement and the repairs price power beside area and period, and a register's clock pin counts by
+# its clock. Setup repair gives slack beyond its target back for power and area.
+set area_per_power 1
+set spend_slack 1
 # SLVT
 # Ends under these setup slacks get SLVT cells, and keep them only while that slack needs them. Clocks are
 # ideal at placement, and on release 1.1 timed at 1.1 GHz the tree cost the worst paths up to 22.3 ps

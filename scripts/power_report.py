@@ -149,9 +149,12 @@ def main():
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
-    instances = read_instances(f"{args.run}/power/instances.tsv")
-    activity = read_activity(f"{args.run}/activity/activity.tcl")
-    nets = read_def_nets(args.def_file)
+    try:
+        instances = read_instances(f"{args.run}/power/instances.tsv")
+        activity = read_activity(f"{args.run}/activity/activity.tcl")
+        nets = read_def_nets(args.def_file)
+    except OSError as error:
+        fail(str(error))
     cycles_per_s = activity["clk"] / 2.0
     level, gate_above, sinks_gate = clock_structure(nets, instances)
     if not level:
@@ -218,6 +221,8 @@ def main():
             tree_level[level[inst]] += total
             tree_level_count[level[inst]] += 1
             behind_gate[gate_above[inst]]["tree"] += total
+        elif re.match(r"^(FILLER|TAPCELL|DECAP)", cell):
+            continue
         elif re.match(r"^hold\d", inst):
             kind = "hold cells"
         else:
@@ -248,11 +253,17 @@ def main():
     for depth in sorted(tree_level):
         print(f"level {depth}: {tree_level_count[depth]:>5} cells {tree_level[depth] * 1e3:>8.3f}")
 
-    print("\nBehind each clock gate: flops, their clock pins and the tree below the gate (mW)")
-    for gate in sorted(behind_gate, key=lambda item: (item is not None, str(item))):
-        row = behind_gate[gate]
-        print(f"{gate or 'ungated':<45} {int(row['flops']):>6} flops {row['flop clock pins'] * 1e3:>8.3f} "
-              f"{row['tree'] * 1e3:>8.3f}")
+    print("\nBehind the clock gates: flops, their clock pins and the tree below the gates (mW)")
+    synthesized = [gate for gate in behind_gate if gate is not None and "clockgate" in gate]
+    written = sorted(gate for gate in behind_gate if gate is not None and gate not in synthesized)
+    rows = [("ungated", [None])] + [(gate, [gate]) for gate in written]
+    if synthesized:
+        rows.append((f"{len(synthesized)} gates from synthesis", synthesized))
+    for label, members in rows:
+        flops_behind = sum(behind_gate[gate]["flops"] for gate in members)
+        pins = sum(behind_gate[gate]["flop clock pins"] for gate in members)
+        tree = sum(behind_gate[gate]["tree"] for gate in members)
+        print(f"{label:<45} {int(flops_behind):>6} flops {pins * 1e3:>8.3f} {tree * 1e3:>8.3f}")
 
     # Register groups: a word's bits under one name, and the share of cycles in which each bit changes
     groups = collections.defaultdict(list)
