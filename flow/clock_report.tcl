@@ -34,6 +34,7 @@ proc arrival {pin corner} {
 
 # Insertion and skew over the register clock pins
 set registers {}
+set register_times {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} continue
@@ -48,7 +49,10 @@ foreach corner $corners {
     set times {}
     foreach pin $registers {
         set time [arrival $pin $corner]
-        if {$time ne ""} { lappend times $time }
+        if {$time ne ""} {
+            lappend times $time
+            dict set register_times $corner $pin $time
+        }
     }
     if {![llength $times]} {
         lappend failures "corner $corner: no register has a clock arrival"
@@ -61,6 +65,48 @@ foreach corner $corners {
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend lines [format "%-6s %8d %10.1f %10.1f %10.1f %9.1f" $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+}
+
+# Insertion by branch: registers on the free tree, behind each gate of the RTL, and behind the gates
+# that synthesis added
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+set branches {}
+foreach pin $registers {
+    set gate [gate_above [[sta::sta_to_db_pin $pin] getInst]]
+    if {$gate eq ""} {
+        set branch "free tree"
+    } elseif {[string match *clockgate* $gate]} {
+        set branch "synthesis gates"
+    } else {
+        set branch [string map {\\ {}} $gate]
+    }
+    dict lappend branches $branch $pin
+}
+lappend lines ""
+lappend lines [format "%-32s %-6s %8s %10s %10s %10s" branch corner sinks min_ps max_ps mean_ps]
+foreach branch [lsort [dict keys $branches]] {
+    foreach corner $corners {
+        if {![dict exists $register_times $corner]} continue
+        set times {}
+        foreach pin [dict get $branches $branch] {
+            if {[dict exists $register_times $corner $pin]} { lappend times [dict get $register_times $corner $pin] }
+        }
+        if {![llength $times]} continue
+        lappend lines [format "%-32s %-6s %8d %10.1f %10.1f %10.1f" $branch $corner [llength $times] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
 }
 
 # SRAM offsets at FF against the registers that drive their pins
