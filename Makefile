@@ -21,7 +21,7 @@ export PLATFORM_DIR BUILD_DIR DESIGN_TOP SYNTH_VT LAYOUT_VT THREADS
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_head.tcl flow/vt_swap.tcl
+PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/vt_swap.tcl
 
 .PHONY: synth floorplan place cts route final views clock-report path-report view-report census signoff ci-flow early clean-build FORCE
 
@@ -65,7 +65,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 # From the tree on, repair and reports see both modes
 MODES = func shift
 MODE_COMMON = $(FLOW_COMMON) constraints/shift.sdc flow/modes.tcl
-CTS_INPUTS = $(BUILD_DIR)/3_place.def $(BUILD_DIR)/scan_chains.txt $(MODE_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_head.tcl \
+CTS_INPUTS = $(BUILD_DIR)/3_place.def $(BUILD_DIR)/scan_chains.txt $(MODE_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/clock_gates.tcl \
 	flow/vt_swap.tcl flow/report_stage.tcl
 GRT_INPUTS = $(BUILD_DIR)/4_cts.def $(MODE_COMMON) flow/global_route.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.def $(FLOW_COMMON) flow/route.tcl
@@ -233,7 +233,7 @@ $(BUILD_DIR)/reports/paths.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef f
 	$(PNR_RUN) -log $(BUILD_DIR)/6_path_report.log flow/path_report.tcl > /dev/null \
 		|| { tail -20 $(BUILD_DIR)/6_path_report.log; exit 1; }
 
-$(BUILD_DIR)/reports/clock.txt: $(BUILD_DIR)/final.def flow/clock_report.tcl
+$(BUILD_DIR)/reports/clock.txt: $(BUILD_DIR)/final.def flow/clock_report.tcl flow/clock_gates.tcl
 	CLOCK_SPEF=$(BUILD_DIR)/final.spef $(PNR_RUN) -log $(BUILD_DIR)/6_clock_report.log flow/clock_report.tcl > /dev/null \
 		|| { grep -E '^FAIL' $(BUILD_DIR)/6_clock_report.log; exit 1; }
 

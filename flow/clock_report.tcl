@@ -69,19 +69,7 @@ foreach corner $corners {
 
 # Insertion by branch: registers on the free tree, behind each gate of the RTL, and behind the gates
 # that synthesis added
-proc gate_above {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
+source flow/clock_gates.tcl
 set branches {}
 foreach pin $registers {
     set gate [gate_above [[sta::sta_to_db_pin $pin] getInst]]

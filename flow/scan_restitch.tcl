@@ -25,7 +25,7 @@ proc output_net {block flop} {
     return $net
 }
 
-source flow/scan_head.tcl
+source flow/clock_gates.tcl
 
 proc port_buffer {block port} {
     foreach pin [[[$block findBTerm $port] getNet] getITerms] {
@@ -63,7 +63,7 @@ dict for {chain names} $chains {
     # Chain head
     # The first flop of a chain stays on a free branch, so that a gate's delay never moves the clock that
     # scan_in is timed against. The first such flop in the order moves to the front.
-    set head [lsearch -exact [lmap flop $order { behind_gate $flop }] 0]
+    set head [lsearch -exact [lmap flop $order { gate_above $flop }] ""]
     if {$head < 0} { error "chain $chain has no flop on a free branch of the tree" }
     if {$head > 0} {
         set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
     }
 }
 set flops [lsort -integer -index 2 $flops]
-source flow/scan_head.tcl
+source flow/clock_gates.tcl
 set count [llength $flops]
 set chains_file [open $build_dir/scan_chains.txt w]
 
@@ -20,7 +20,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lsort -integer -index 1 [lrange $flops $first $last]]
 
     # The first flop of the chain is the westmost one on a free branch of the clock.
-    set head [lsearch -exact [lmap item $band { behind_gate [lindex $item 0] }] 0]
+    set head [lsearch -exact [lmap item $band { gate_above [lindex $item 0] }] ""]
     if {$head < 0} { error "band $chain has no flop on a free branch of the clock" }
     set band [linsert [lreplace $band $head $head] 0 [lindex $band $head]]
 
