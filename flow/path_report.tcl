@@ -35,3 +35,24 @@ report_checks -from [get_ports scan_en] -path_delay max -scene shift_ss -group_p
 report_checks -from [get_ports scan_en] -path_delay min -scene shift_ff -group_path_count 3 -endpoint_path_count 1 -format end >> $report
 report_checks -from [get_ports scan_en] -path_delay max -scene shift_ss -fields {fanout slew} -digits 1 >> $report
 report_checks -from [get_ports scan_en] -path_delay min -scene shift_ff -fields {fanout slew} -digits 1 >> $report
+
+# Clock gate enables in both modes
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pin {ENA SE} { lappend gate_pins [$inst getName]/$pin }
+}
+set gate_pins [get_pins $gate_pins]
+set kinds {
+    max ss       "setup, func, SS"
+    min ff       "hold, func, FF"
+    max shift_ss "setup, shift, SS"
+    min shift_ff "hold, shift, FF"
+}
+foreach {delay scene title} $kinds {
+    set handle [open $report a]
+    puts $handle "== clock gate enables, $title"
+    close $handle
+    report_checks -to $gate_pins -path_delay $delay -scene $scene -group_path_count 3 -endpoint_path_count 1 -format end >> $report
+    report_checks -to $gate_pins -path_delay $delay -scene $scene -fields {fanout slew} -digits 1 >> $report
+}
