@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by working concrete
-cases through it. A second review later added DR-12 to DR-14. Each row gives the failing case, the
+cases through it. A second review later added DR-12 to DR-14, and the review of the power
+recovery plan of release 1.3 added DR-15 to DR-19. Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -111,3 +112,45 @@ fix now in the specification, and the test or run that covers it.
      - medium
      - New output ``out_first`` on the first beat of each tile, on which a receiver restarts.
      - Bench run that resets in mid-unload and checks ``out_first`` on the next tile.
+   * - DR-15
+     - The plan measured the 1.0 GHz bin's power by setting the constraints' period to 1,000 ps
+       alone. The workload still ran the bench at 0.909 ns, faster than the mode's clock, so the
+       power check fails on the clock's period.
+     - medium
+     - The 1.0 GHz bin's timing and power come from a sign-off run of its own whose workload runs
+       the bench at 1.0 ns (``signoff/softshell_dce_1000.toml``, ``make bin-1000``).
+     - That run's power check, in the release 1.3 record.
+   * - DR-16
+     - Synthesis would gate the loader's ``head`` and ``spare`` registers, which capture
+       ``in_data`` (input hold +15.7 ps at FF), and the packer's output registers (the worst port
+       register, +22.2 ps from the mean clock against 45.45 ps). A gate's delay moves these
+       clocks, and padding 128 input bits would eat most of the hold cells left under the cap. A
+       gated first flop of a chain would move the clock that ``scan_in`` is timed against.
+     - medium
+     - Port registers are kept out of gating, and each chain's first flop is taken from a free
+       branch of the tree when the chains are ordered after the tree.
+     - Input, output and ``scan_in`` hold and the port-register offset before and after, in the
+       release 1.3 record; the floorplan check fails a chain that starts behind a gate.
+   * - DR-17
+     - RTL enables on the tile buffers' select tags change their next-state function, so the new
+       RTL could not be proved against the frozen RTL, and the frozen function would rest on the
+       locked testbench alone.
+     - medium
+     - Gating comes from synthesis only, and the RTL stays frozen at ``5cca401``.
+     - The final proof of the gated netlist against the RTL.
+   * - DR-18
+     - The proof synthesized again and required the same netlist, while a gated netlist needs the
+       synthesis run's gating hints, which can change the netlist a little. Either the proof lacks
+       the hints or the comparison of netlists fails.
+     - high
+     - The flow's synthesis writes its stages and hints beside the netlist, stamped with the
+       netlist's hash, and the proof reads them.
+     - ``make equiv`` in CI and the final proof, both on the gated netlist.
+   * - DR-19
+     - The plan's target (-4.57 mW) was set before any measurement. The enable flops and those
+       changing in under 2% of cycles draw 3.97 mW, each gate adds power of its own, and 6,000 of
+       the workload's 40,663 cycles are the bench's wait after the last tile.
+     - medium
+     - The target is 3.6 mW off the logic's share on the sign-off workload, and the records also
+       give the power over the steady tiles alone, before and after.
+     - The power tables of the power recovery record and of the release 1.3 record.

@@ -406,7 +406,8 @@ Power grid
 M1 and M2 follow the rows, M5 and M6 form the standard-cell mesh, M7 straps tie it to an M8 and M9
 mesh, and the block's power pins are the M9 straps, so signals stay on M1 to M7. Over each SRAM a
 macro grid drops M5 straps onto its M4 supply rails. Static IR drop must stay within 3% of the
-supply on each rail at the workload's power, with 3 mW per SRAM.
+supply on each rail at the workload's power, in which each SRAM counts with 3 mW assumed on top of
+the power of its view (see *Power*).
 
 Clock tree and scan
 -------------------
@@ -453,6 +454,28 @@ the flow repairs both modes at SS and FF, so the net gets a buffer tree and its 
 where it reaches flops near the west edge. The functional mode holds ``scan_en`` at 0 by case
 analysis.
 
+Clock gates
+~~~~~~~~~~~
+
+Besides the three gates of the RTL (the gather's step and one per lane), synthesis turns every
+enable shared by at least four register bits into a library clock gate (``ICGx1`` and its sizes) in
+place of the registers' hold multiplexers. A gate draws up to about 2.8 uW at 1.1 GHz while it
+passes the clock, and a flop's clock pin draws 1.27 uW (0.58 fJ an edge at TT, fitted from the
+sign-off's instance power), so four flops pay for their gate once their enable is off in more than
+55% of cycles. The registers that get gates are held far longer: the sequencer's ``snapshot`` and
+``staged`` registers and the lanes' ``config_q`` never change in the workload, and the packer's
+``queue`` changes in under 1% of cycles. With two bits as the least group synthesis gated only 19
+bits more. In release 1.3 synthesis gates 2,026 bits behind 346 gates, many of them behind a lane
+gate.
+
+The loader's ``head``, ``spare`` and ``ready_q`` registers and the packer's output registers stay on
+the free clock, so that the input hold and the port-register offsets keep their release 1.2
+margins, and each scan chain's first flop is taken from a free branch when the chains are ordered
+after the tree, so that ``scan_in`` is timed against an ungated clock. Every gate's test enable is
+``scan_en``, so in the shift mode every flop is clocked and the chains keep their length. The gates
+are sinks of the clock tree like flops, and the tree builder balances their branches against the
+rest. Synthesis writes its gating hints beside the netlist, and the equivalence proofs read them.
+
 Hold margin
 ~~~~~~~~~~~
 
@@ -485,6 +508,27 @@ worst ends lost up to 9.6 ps from that stage to sign-off in the trials. Hold rep
 swaps, and the ECO on the routed database uses no SLVT cell. The share stays about 1%, far under the
 specification's 25%, and ``make vt-report`` gives the count by unit, the leakage at TT and the hold
 at FF of the ends that SLVT cells feed.
+
+Power
+-----
+
+The sign-off measures power at TT on the bench's workload run at 909 ps: 40,663 cycles (37.0 us),
+of which the last 6,000 are the bench's wait after the last tile, with the activity of every pin
+from a simulation of the final netlist and the extracted parasitics. Each SRAM counts with the
+power of its Liberty view at that activity, about 3.16 mW, plus the 3 mW that the specification
+assumes, so 6.16 mW each and 49.2 mW for the eight, and the static IR drop is computed at that
+total. The rest is the logic's share, which the layout can change. In release 1.2 it was 38.07 mW
+of 87.31 mW, and release 1.3 aims at 34.5 mW at the same grade.
+
+``make power-report`` takes the sign-off's figure apart by kind and unit. A flop's clock pin is
+priced by fitting each flop master's internal power to its clock edges and its output changes, so
+the clock-pin part is what the flop draws with its data at rest (0.58 fJ an edge for ``SDFHx1``).
+The report also gives the tree by level and by gated branch, and for each register group the share
+of cycles in which its bits change, which bounds what gating can save. ``make power-steady`` runs
+the power check over the five tile intervals in which the bench measures the tile rate (from
+12,195.4 to 30,932.3 ns, held to the bench's tile times by ``make tile-window``), and ``make
+bin-1000`` times the same layout at 1,000 ps and runs its power check with the bench at 1.0 ns, as
+the check's period rule asks.
 
 Verification
 ------------
