@@ -7,15 +7,16 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.2, the recording sign-off run of commit
-``67516d5`` on a clean checkout (record-5), and from the views and reports that the same build
-wrote (run record *Release 1.2*).
+Unless a figure says otherwise, it comes from release 1.3, the recording sign-off run of commit
+``c612af7`` on a clean checkout (record-6), and from the views and reports that the same build
+wrote (run record *Release 1.3*).
 
 Speed grades
 ------------
 
 The block is signed off at 909 ps in the ``func`` mode, and its routed layout is timed again at
-1,000 ps by the sign-off command in a run of its own. The top uses the same views for both bins and
+1,000 ps by the sign-off command in a run of its own, which also runs the power check with the
+bench at 1.0 ns. The top uses the same views for both bins and
 sets its own clock to the bin's period: 909 ps for 1.1 GHz and 1,000 ps for 1.0 GHz. The Liberty
 models' arcs do not depend on the period. The ``func`` SDC view is written at 909 ps, and with
 ``FUNC_PERIOD_PS`` set to 1000 the block's constraints give the 1.0 GHz bin. The port delays are
@@ -85,26 +86,49 @@ less setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               295.4 ps      184.3 ps
-latest register                 342.4 ps      221.0 ps
-mean over 14,753 registers      306.4 ps      198.5 ps
-SRAM clock pins                 88.5 to       53.4 to
-                                263.7 ps      175.8 ps
+earliest register               292.8 ps      182.3 ps
+latest register                 340.6 ps      225.9 ps
+mean over 14,753 registers      305.3 ps      193.9 ps
+SRAM clock pins                 183.7 to      128.7 to
+                                262.4 ps      174.4 ps
 ==============================  ============  ============
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
 at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
 takes its clock from the nearest tree net that gives its inputs enough hold and a lead of at least
-20 ps at FF, so the leads differ: ``a0`` and ``b0`` hang on the root net and lead their registers by
-about 138 ps at FF, the others by 21.7 to 106.7 ps. The 16 registers that drive ``a3`` earliest have
-a clock buffer of their own on their leaf, since no tree net near ``a3`` led them by enough. These
-arrivals stay inside the block, since no SRAM pin reaches a port.
+20 ps at FF, so the leads differ: 25.2 ps (``a2``) to 69.5 ps (``a3``) at FF on the routed design.
+``a3`` and ``b3`` hang on a net near the root, about 200 um away, and the others on nets near them.
+These arrivals stay inside the block, since no SRAM pin reaches a port.
+
+Clock gates
+-----------
+
+Besides the gather's step gate and one gate per lane, synthesis put 346 clock gates in place of
+the hold multiplexers of registers that share an enable, so 2,019 flops sit behind them (many of
+them behind a lane gate as well). Every gate's test enable is ``scan_en``: in the shift mode every
+gate is open and every flop shifts, and in operation ``scan_en`` must be held low. No gate drives a
+port register, and no scan chain starts behind a gate, so the port timing below and the ``scan_in``
+hold are those of the free tree. The gated branches are balanced against the rest of the tree:
+
+================================  ======================  ======================
+Registers (arrival, min to max)   SS                      FF
+================================  ======================  ======================
+free tree (4,554)                 297.7 to 340.6 ps       187.3 to 225.9 ps
+behind lane 0's gate (2,753)      293.2 to 308.3 ps       185.6 to 194.6 ps
+behind lane 1's gate (2,753)      293.6 to 311.6 ps       185.0 to 198.5 ps
+behind the gather's gate (2,674)  293.1 to 309.1 ps       182.3 to 195.6 ps
+behind the 346 new gates (2,019)  292.8 to 334.0 ps       183.5 to 222.5 ps
+================================  ======================  ======================
+
+The gates' enables meet setup by 290.9 ps at SS and hold by 48.3 ps at FF, and the gates' test
+enables meet setup from ``scan_en`` by 1,678.2 ps in the shift mode. The gates are inside the
+block and need nothing from the top but ``scan_en``.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (306.4 ps at SS and 198.5 ps at FF after the pin edge). They are the same in both bins.
+registers (305.3 ps at SS and 193.9 ps at FF after the pin edge). They are the same in both bins.
 
 ===========================  =========================================================
 Item                         Budget
@@ -120,31 +144,31 @@ clock uncertainty            30 ps setup, 8 ps hold
 ``make view-report`` reads the four Liberty models at 20 ps of clock and input slew and 10 fF of
 load. Its times count from the clock edge at the ``clk`` pin.
 
-=======================  ======================  =======================  ===================
-Figure                   func SS                 func FF                  shift FF
-=======================  ======================  =======================  ===================
-worst input setup        102.8 ps (out_ready)    50.5 ps (out_ready)      573.0 ps (scan_en)
-worst input hold         226.4 ps (in_data[3])   154.8 ps (in_data[114])  154.8 ps (in_data[114])
-latest clock-to-output   641.0 ps (out_data[8])  379.5 ps (out_data[8])   379.5 ps
-earliest clock-to-output 468.4 ps (scan_out[0])  291.0 ps (scan_out[0])   291.0 ps
-=======================  ======================  =======================  ===================
+========================  ========================  ========================  =======================
+Figure                    func SS                   func FF                   shift FF
+========================  ========================  ========================  =======================
+worst input setup         125.8 ps (out_ready)      48.4 ps (out_ready)       568.3 ps (scan_en)
+worst input hold          220.2 ps (in_data[51])    149.0 ps (in_data[51])    149.0 ps (in_data[51])
+latest clock-to-output    600.9 ps (out_data[30])   344.5 ps (out_data[30])   344.5 ps
+earliest clock-to-output  462.3 ps (scan_out[2])    285.7 ps (scan_out[2])    285.7 ps
+========================  ========================  ========================  =======================
 
 Against the budgets this leaves, at SS and 909 ps, an input that arrives 400 ps after the mean
-arrival (706.4 ps after the pin edge) 99.8 ps ahead of the 806.2 ps that ``out_ready`` needs, and
-the latest output 124.4 ps ahead of the 765.4 ps at which the receiver's 450 ps begin. In the 1.0
-GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (198.5 ps) holds 43.7 ps
-longer than ``in_data[114]`` needs, and the earliest output changes 92.5 ps after the mean arrival.
-In the shift mode at SS, ``scan_en`` needs 1,222.6 ps of setup against 5 ns. The 30 ps and 8 ps of
+arrival (705.3 ps after the pin edge) 77.9 ps ahead of the 783.2 ps that ``out_ready`` needs, and
+the latest output 163.4 ps ahead of the 764.3 ps at which the receiver's 450 ps begin. In the 1.0
+GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (193.9 ps) holds 44.9 ps
+longer than ``in_data[51]`` needs, and the earliest output changes 91.8 ps after the mean arrival.
+In the shift mode at SS, ``scan_en`` needs 1,107.9 ps of setup against 5 ns. The 30 ps and 8 ps of
 uncertainty are the top's to apply, as are its own wires to the pins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 197.9 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 196.8 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The top should time ``rst_n`` the same way and ignore those arcs.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +13.4 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +13.9 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -157,11 +181,34 @@ The supply pins are the block's M9 straps, 19 for ``VDD`` and 19 for ``VSS``, 1.
 Under them lie an M8 mesh (1.6 um at 24 um), M7 straps, an M5 and M6 mesh and the M1 and M2 rails,
 with a grid of M5 straps over each SRAM onto its own M4 rails.
 
-The specification allows a static IR drop of 3% of the supply on each rail, with 3 mW assumed for
-each SRAM. At the workload's power at 1.1 GHz, 87.3 mW, the block drops 1.33% (9.3 mV of 0.7 V),
-fed at its own M9 pins. That leaves 1.67% of the supply (11.7 mV) to the top's grid down to those
-pins, since the drops of the two levels add. The sign-off measures power only at the signed-off
-period, so the 1.0 GHz bin's figure was not measured. It is lower, since the same work takes longer.
+The sign-off measures power at TT on the bench's workload, 40,663 cycles of which the last 6,000
+are the bench's wait after the last tile. It counts each SRAM with the power of its Liberty view at
+that activity (about 3.16 mW) plus the 3 mW that the specification assumes, 6.16 mW each. The
+logic's share is the rest.
+
+=============================  ============  ============  ============
+Power at TT (mW)               1.1 GHz       1.1 GHz,      1.0 GHz
+                                             steady tiles
+=============================  ============  ============  ============
+SRAMs (8)                      49.30         49.43         47.11
+flop clock pins                12.83         14.50         11.67
+flop data                      6.65          8.39          6.05
+clock tree                     6.56          7.27          5.97
+clock gates                    0.18          0.19          0.16
+hold cells                     0.10          0.13          0.09
+other logic                    9.09          11.33         8.27
+total                          84.69         91.23         79.32
+logic's share                  35.39         41.80         32.21
+=============================  ============  ============  ============
+
+The steady tiles are the five tile intervals over which the bench measures the tile rate, with
+loading, computing and unloading all at work. The 1.0 GHz figures come from the same layout with the
+bench at 1.0 ns. Leakage is 1.07 mW at TT.
+
+The specification allows a static IR drop of 3% of the supply on each rail. At the workload's power
+at 1.1 GHz, 84.7 mW with the SRAMs counted as above, the block drops 1.16% (8.1 mV of 0.7 V), fed
+at its own M9 pins. That leaves 1.84% of the supply (12.9 mV) to the top's grid down to those pins,
+since the drops of the two levels add.
 
 Modes
 -----
@@ -174,7 +221,7 @@ shift  5.0 ns  timed            scan shift and capture at the tester's rate
 =====  ======  ===============  =================================================================
 
 ``scan_en`` must be held low in operation. In the shift mode it is timed as an input under the
-40% budget, and it reaches every scan flop and the test enable of every clock gate, so with it
+40% budget, and it reaches every scan flop and the test enable of all 349 clock gates, so with it
 high every register shifts. The tester may switch it between shift and capture at the tester's
 period. Scan covers every flop but the two reset synchronizer flops, in eight chains from
 ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge, of 1,843 or 1,844 flops.
@@ -209,6 +256,6 @@ Estimates
 
 The only Liberty view of ``fakeram_256x128`` in the kit is typical, so both corners read it with a
 10% derate. Every timing figure through an SRAM, the SRAM input hold at FF, the SRAM clock arrivals
-that the top balances against, and the block's power with its 3 mW per SRAM are estimates, and so
-are the views built from them. The IR drop is that of the block fed at its own M9 pins, not from
-the package's bumps.
+that the top balances against, and the block's power, whose SRAM part is the view's typical power
+plus the 3 mW assumed for each, are estimates, and so are the views built from them. The IR drop
+is that of the block fed at its own M9 pins, not from the package's bumps.

@@ -243,10 +243,11 @@ shift  5.0 ns  timed     40% (2,000 ps)        45% (2,250 ps)       30 ps setup,
 =====  ======  ========  ====================  ===================  ====================
 
 The functional period is 909 ps for the 1.1 GHz grade. Setting ``FUNC_PERIOD_PS`` to 1000 times
-the 1.0 GHz bin with the same constraints, which ``make timing-1000`` does on the routed layout.
+the 1.0 GHz bin with the same constraints, which ``make bin-1000`` does on the routed layout,
+together with a power check whose workload runs the bench at 1.0 ns.
 The port delays are absolute times, so both bins give the neighbors the same 400 and 450 ps.
-Synthesis reads the constraints at 1,000 ps, which keeps the netlist of release 1.1 (at 909 ps it
-gave 1,297 more cells for about 11 ps on the worst estimated path).
+Synthesis reads the constraints at 1,000 ps (at 909 ps it gave release 1.1's netlist 1,297 more
+cells for about 11 ps on the worst estimated path).
 
 Port delays count from the mean clock arrival at the registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. Setup is timed at SS (0.63 V, 100 C) and hold at SS

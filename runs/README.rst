@@ -6,56 +6,68 @@ FF, in ps, from the flow's own timing unless the stage says sign-off. Placement 
 clocks and placement wires. Overflow counts gcell edges over the real track capacity after global
 routing, DRC the router's markers after detailed routing. From timing-12 on, slack is at 909 ps, and
 the grade trials ran on working trees over the commit given, whose flow the commit
-named for grade-5 and grade-7 then took in. Area is the standard-cell area without
+named for grade-5 and grade-7 then took in. The power trials from gate-8 on ran the same way, with
+the sign-off's timing and power checks on the routed layout; their stage column gives the logic's
+share of the power at 909 ps, and commit afe99d9 took in the settings of price-2. Area is the standard-cell area without
 macros, fill or taps, in um2. Runs route-1 and signoff-1 were made on commit 75cd4f9 with the two
 floorplan changes that commit b7b3256 then took in (macros on the M4 track grid and one site
 between back-to-back macros), because without them detailed routing could not reach the SRAM pins.
 
-==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
-Run             Commit   Stage reached        WNS       TNS     Hold FF   Overflow  DRC    Area    Record
-==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
-synth-lane      bcb0dfc  synthesis, one lane  +135      0       -         -         -      1,953   Trial synthesis
-synth-1         078094a  synthesis            -148      -       -         -         -      6,146   Trial synthesis
-place-1         624218a  placement            -123      -864    -         -         -      -       First placement
-place-2         042e54d  placement, repair    +27       0       -         -         -      8,505   First placement
-place-3         23a4dd9  placement, repair    +26       0       -         -         -      9,057   Register fanout
-place-4         8265d60  placement, repair    +58       0       -         -         -      9,380   Register fanout
-route-1         75cd4f9  routed, extracted    +34       0       +2.9      0         0      -       Clock tree and routing
-signoff-1       75cd4f9  whole sign-off       +33       0       +4.9      0         0      -       First sign-off runs
-route-2         b7b3256  routed, extracted    -         0       -5.0      0         0      -       Clock tree and routing
-route-3         b7b3256  routed, extracted    +29       0       +2.6      0         0      9,874   Clock tree and routing
-signoff-2       6018599  whole sign-off       +38.7     0       -0.9      0         0      9,874   First sign-off runs
-eco-1           1bdeaa6  ECO, routed          +29       0       +8.4      0         0      9,874   Hold ECO on the routed database
-release-1       1bdeaa6  sign-off, PASS       +38.7     0       +4.9      0         0      9,874   Sign-off from a clean checkout
-outline-1       ec74c1f  placement            +33       0       -         -         -      -       Fixed outline
-eco-2           c9db4df  ECO, routed          +28.8     0       +14.4     0         0      9,880   Scan enable, hold margin and the
-                                                                                                 final proof
-draws-1         4da7f5c  DRC and mutants      -         -       -         -         0      -       DRC and mutant draws
-record-2        e8af462  sign-off, PASS       +36.9     0       +11.6     0         0      9,880   Release 1.0
-release-2       5be70d9  release, PASS        +36.9     0       +11.6     0         0      9,880   Release 1.0
-census-1        5be70d9  census of release-2  -         -       -         -         -      9,880   Hold cells and area
-route-4         cd1bcf8  ECO, routed          +28.7     0       +13.2     0         0      9,585   Hold cells and area
-timing-11       cd1bcf8  sign-off timing      +38.5     0       +15.4     -         -      -       Hold cells and area
-record-3        d7d0b92  sign-off, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.1
-release-3       73290a8  release, PASS        +38.5     0       +15.4     0         0      9,585   Release 1.1
-draws-2         73290a8  DRC draws            -         -       -         -         0      -       Release 1.1
-timing-12       73290a8  setup budget, 909    -62.3     -7,554  -         -         -      9,585   Speed grade 1.1 GHz
-grade-1         1991e32  ECO, routed, 909     +9.8      0       +13.3     0         0      9,757   Speed grade 1.1 GHz
-grade-2         1991e32  ECO, routed, 909     +12.9     0       +13.4     0         0      9,624   Speed grade 1.1 GHz
-grade-3         1991e32  ECO, routed, 909     +14.1     0       +13.1     0         0      9,615   Speed grade 1.1 GHz
-grade-4         1991e32  ECO, routed, 909     +4.4      0       +13.2     0         0      9,473   Speed grade 1.1 GHz
-grade-5         c8a7b14  sign-off, 909        +9.1      0       +12.0     0         0      9,475   Speed grade 1.1 GHz
-grade-6         1991e32  ECO, routed, 909     +14.7     0       +13.4     0         0      9,637   Speed grade 1.1 GHz
-grade-7         7d0bddb  sign-off timing, 909 +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
-record-4        2350efb  sign-off, PASS; own  +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
+==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
+Run             Commit   Stage reached           WNS       TNS     Hold FF   Overflow  DRC    Area    Record
+==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
+synth-lane      bcb0dfc  synthesis, one lane     +135      0       -         -         -      1,953   Trial synthesis
+synth-1         078094a  synthesis               -148      -       -         -         -      6,146   Trial synthesis
+place-1         624218a  placement               -123      -864    -         -         -      -       First placement
+place-2         042e54d  placement, repair       +27       0       -         -         -      8,505   First placement
+place-3         23a4dd9  placement, repair       +26       0       -         -         -      9,057   Register fanout
+place-4         8265d60  placement, repair       +58       0       -         -         -      9,380   Register fanout
+route-1         75cd4f9  routed, extracted       +34       0       +2.9      0         0      -       Clock tree and routing
+signoff-1       75cd4f9  whole sign-off          +33       0       +4.9      0         0      -       First sign-off runs
+route-2         b7b3256  routed, extracted       -         0       -5.0      0         0      -       Clock tree and routing
+route-3         b7b3256  routed, extracted       +29       0       +2.6      0         0      9,874   Clock tree and routing
+signoff-2       6018599  whole sign-off          +38.7     0       -0.9      0         0      9,874   First sign-off runs
+eco-1           1bdeaa6  ECO, routed             +29       0       +8.4      0         0      9,874   Hold ECO on the routed database
+release-1       1bdeaa6  sign-off, PASS          +38.7     0       +4.9      0         0      9,874   Sign-off from a clean checkout
+outline-1       ec74c1f  placement               +33       0       -         -         -      -       Fixed outline
+eco-2           c9db4df  ECO, routed             +28.8     0       +14.4     0         0      9,880   Scan enable, hold margin and the
+                                                                                                      final proof
+draws-1         4da7f5c  DRC and mutants         -         -       -         -         0      -       DRC and mutant draws
+record-2        e8af462  sign-off, PASS          +36.9     0       +11.6     0         0      9,880   Release 1.0
+release-2       5be70d9  release, PASS           +36.9     0       +11.6     0         0      9,880   Release 1.0
+census-1        5be70d9  census of release-2     -         -       -         -         -      9,880   Hold cells and area
+route-4         cd1bcf8  ECO, routed             +28.7     0       +13.2     0         0      9,585   Hold cells and area
+timing-11       cd1bcf8  sign-off timing         +38.5     0       +15.4     -         -      -       Hold cells and area
+record-3        d7d0b92  sign-off, PASS          +38.5     0       +15.4     0         0      9,585   Release 1.1
+release-3       73290a8  release, PASS           +38.5     0       +15.4     0         0      9,585   Release 1.1
+draws-2         73290a8  DRC draws               -         -       -         -         0      -       Release 1.1
+timing-12       73290a8  setup budget, 909       -62.3     -7,554  -         -         -      9,585   Speed grade 1.1 GHz
+grade-1         1991e32  ECO, routed, 909        +9.8      0       +13.3     0         0      9,757   Speed grade 1.1 GHz
+grade-2         1991e32  ECO, routed, 909        +12.9     0       +13.4     0         0      9,624   Speed grade 1.1 GHz
+grade-3         1991e32  ECO, routed, 909        +14.1     0       +13.1     0         0      9,615   Speed grade 1.1 GHz
+grade-4         1991e32  ECO, routed, 909        +4.4      0       +13.2     0         0      9,473   Speed grade 1.1 GHz
+grade-5         c8a7b14  sign-off, 909           +9.1      0       +12.0     0         0      9,475   Speed grade 1.1 GHz
+grade-6         1991e32  ECO, routed, 909        +14.7     0       +13.4     0         0      9,637   Speed grade 1.1 GHz
+grade-7         7d0bddb  sign-off timing, 909    +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
+record-4        2350efb  sign-off, PASS; own     +12.0     0       +13.9     0         0      9,500   Speed grade 1.1 GHz
                          clock report failed
-grade-8         67516d5  sign-off timing, 909 +28.8     0       +13.4     0         0      9,508   Speed grade 1.1 GHz
-record-5        67516d5  sign-off, PASS       +28.8     0       +13.4     0         0      9,508   Release 1.2
-release-4       0c1fc50  release, PASS        +28.8     0       +13.4     0         0      9,508   Release 1.2
-draws-3         67516d5  DRC draws            -         -       -         -         0      -       Release 1.2
-==============  =======  ===================  ========  ======  ========  ========  =====  ======  =================================
+grade-8         67516d5  sign-off timing, 909    +28.8     0       +13.4     0         0      9,508   Speed grade 1.1 GHz
+record-5        67516d5  sign-off, PASS          +28.8     0       +13.4     0         0      9,508   Release 1.2
+release-4       0c1fc50  release, PASS           +28.8     0       +13.4     0         0      9,508   Release 1.2
+draws-3         67516d5  DRC draws               -         -       -         -         0      -       Release 1.2
+power-1         0c1fc50  power, 38.07 mW         +28.8     0       +13.4     0         0      9,508   Power recovery at 1.1 GHz
+gate-8          ba54c3e  sign-off, 36.78 mW      +25.3     0       +11.5     0         0      -       Power recovery at 1.1 GHz
+gate-4          ba54c3e  sign-off, 35.60 mW      +27.7     0       +14.2     0         0      -       Power recovery at 1.1 GHz
+price-1         73c45ef  sign-off, 36.05 mW      +24.4     0       +12.7     0         0      -       Power recovery at 1.1 GHz
+price-2         73c45ef  sign-off, 35.39 mW      +25.6     0       +13.9     0         0      9,359   Power recovery at 1.1 GHz
+price-3         73c45ef  sign-off, 35.58 mW      +25.2     0       +10.7     0         0      -       Power recovery at 1.1 GHz
+price-4         afe99d9  sign-off, 35.60 mW      +8.1      0       +14.3     0         0      -       Power recovery at 1.1 GHz
+tree-1          73c45ef  sign-off, 35.37 mW      +17.5     0       +14.1     0         0      -       Power recovery at 1.1 GHz
+size-1          73c45ef  sign-off, 35.36 mW      +7.8      0       +13.8     0         0      -       Power recovery at 1.1 GHz
+record-6        c612af7  sign-off, PASS          +25.6     0       +13.9     0         0      9,359   Release 1.3
+==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-5.
+from record-6.
