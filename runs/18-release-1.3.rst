@@ -84,6 +84,37 @@ congestion report gave M6 means of 79.5% over ``b1`` and 80.5% over ``a2``. The 
 at FF, the worst input hold 149.0 ps (``in_data[51]``) and the earliest output 285.7 ps
 (``scan_out[2]``).
 
+Setup from the tree stage to sign-off
+-------------------------------------
+
+The SLVT threshold behind the tree (20 ps) was set from the worst ends' loss between the tree stage
+and sign-off in the speed-grade trials, up to 9.6 ps. On record-6 the sign-off's 40 worst setup ends
+at SS were timed again by the flow's timer on the tree stage's database (placement parasitics, as
+the tree stage's repair sees them) and on the final database with the flow's extraction, by a
+script run once in a scratch folder and not kept in the project. The ends fall in two groups:
+
+===================================  =====  ================  =================  ===============
+Ends                                 Count  Sign-off, ps      Tree stage minus   Final database
+                                                              sign-off, ps       minus sign-off
+===================================  =====  ================  =================  ===============
+``packer.read_select``, from         10     +25.6 to +34.9    +3.8 to +7.2       +0.0 to +0.9
+``out_ready``
+lane and normalizer registers        30     +28.4 to +34.9    -7.5 to -13.9      -5.2 to -12.5
+===================================  =====  ================  =================  ===============
+
+The worst sign-off end is now ``packer.read_select[44]`` (+25.6 ps), an input path from
+``out_ready`` on the east edge. The packer ends lose up to 7.2 ps from the tree stage to sign-off,
+and the flow's extraction of the final database reads them within 0.9 ps of the sign-off, so the
+loss comes with the routed wires; that their routes from the pin run longer than the placement
+estimate fits this, but the paths were not taken apart wire by wire. The lane ends are long logic
+cones inside the lane region, where both of the flow's estimates price the wires slower than the
+sign-off's extraction: they gain
+7.5 to 13.9 ps from the tree stage, and the flow's final extraction still reads them 5 to 13 ps
+low, so the setup budget's worst end (``normalizer.error_2[33]``, +17.3 ps there) is a lane end and
+not the sign-off's. In release 1.2 the sign-off's worst ends were lane ends as well, which is why
+the budget and the sign-off then named ends of the same region. The largest loss from the tree
+stage (7.2 ps) stays under the 9.6 ps from which the 20 ps were set, so the thresholds stand.
+
 Before and after
 ----------------
 
@@ -119,5 +150,62 @@ final netlist proof      EQUIVALENT              EQUIVALENT, with hints  -
 Every target of the release but the logic's power is met. The logic's share misses 34.5 mW by 0.89
 mW; the run record *Power recovery at 1.1 GHz* gives the attempts and what limits it.
 
-Not run or not judged here: antenna rules (the kit has none), DRC beyond the windows that the draws
+Release run (release-5)
+-----------------------
+
+``make signoff`` ran on a fresh clone of commit d22e57b, which adds the recorded figures, the
+pictures and the documents to c612af7, beside the project's folder, with an empty build folder and
+an empty ``HOME``. It ran the sign-off command with the release bars, under which nothing may be
+open, and compared the figures with ``runs/signoff.csv``. It took about 55 minutes, 26 of them in
+the sign-off run, with two DRC draws and another build running beside it. The verdict was::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tile_cycles=4118 synth_cells=49997 die_area_um2=40190 core_area_um2=38046
+      cell_area_um2=9359.3 wire_length_um=5.3305e+05 power_mw=84.691 period_ns=0.909
+      setup_slack_ns=0.025631 hold_slack_ns=0.013911 timed_endpoints=77094 exceptions=5
+      excepted_endpoints=4 max_delays_ns=0.3
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check, the chain check on the routed design, the reports, the proof of the final netlist
+(EQUIVALENT in 27.6 s), the tile window check, the slack and power checks at 1,000 ps (+116.6 ps
+setup, 79.325 mW) and the power check over the steady tiles (91.231 mW) passed after it. The census,
+clock, path, setup budget, view, Vt, congestion, hold-shift and power reports came out identical to
+record-6, and so did the hand-off views, byte for byte but for the GDS, whose header holds the time
+of writing; KLayout's layout comparison found the two GDS files identical.
+
+DRC draws
+---------
+
+Four more draws of the deck ran on the routed layout of record-6, which equals the release run's,
+each with its own ``--out`` (``signoff run --only drc --seed N``, seeds 1 to 4). All passed, and
+``scripts/drc_windows.py`` tallied the windows of the five draws::
+
+    softshell_dce_full: 91 windows, 91 new, 91 of 451 so far, 0 markers beyond the stock rules, 52925 stock markers
+    drc_seed1: 91 windows, 54 new, 145 of 451 so far, 0 markers beyond the stock rules, 51993 stock markers
+    drc_seed2: 91 windows, 33 new, 178 of 451 so far, 0 markers beyond the stock rules, 51964 stock markers
+    drc_seed3: 91 windows, 22 new, 200 of 451 so far, 0 markers beyond the stock rules, 51108 stock markers
+    drc_seed4: 91 windows, 16 new, 216 of 451 so far, 0 markers beyond the stock rules, 51856 stock markers
+    covered 216 of 451 windows (47.9%)
+
+Releases 1.1 and 1.2 rebuilt
+----------------------------
+
+To show that the earlier releases still build from their commits, ``make signoff`` ran on fresh
+clones of commit 73290a8 (release 1.1) and commit 0c1fc50 (release 1.2), beside the project's
+folder, each with an empty build folder and an empty ``HOME``, one after the other. Their copies
+of the locked limits, testbench and test cases equal today's lock. Both ran the sign-off command
+with the release bars and compared the figures with their own ``runs/signoff.csv``::
+
+    73290a8: SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      figures: ... cell_area_um2=9585.3 wire_length_um=5.5314e+05 power_mw=81.503 period_ns=1
+      setup_slack_ns=0.038493 hold_slack_ns=0.015424 timed_endpoints=76056 ...
+    0c1fc50: SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      figures: ... cell_area_um2=9508.3 wire_length_um=5.5078e+05 power_mw=87.309 period_ns=0.909
+      setup_slack_ns=0.02882 hold_slack_ns=0.013419 timed_endpoints=76056 ...
+
+The own checks, the floorplan check and the proof of the final netlist passed after each (EQUIVALENT
+in 23.4 s and 19.8 s), and release 1.2's slack check at 1,000 ps gave +119.8 ps as before.
+
+Not run or not judged here: antenna rules (the kit has none), DRC on the 235 windows that no draw of release 1.3
 reached, and flat timing at a top, which only the top can run.

@@ -65,6 +65,10 @@ price-4         afe99d9  sign-off, 35.60 mW      +8.1      0       +14.3     0  
 tree-1          73c45ef  sign-off, 35.37 mW      +17.5     0       +14.1     0         0      -       Power recovery at 1.1 GHz
 size-1          73c45ef  sign-off, 35.36 mW      +7.8      0       +13.8     0         0      -       Power recovery at 1.1 GHz
 record-6        c612af7  sign-off, PASS          +25.6     0       +13.9     0         0      9,359   Release 1.3
+release-5       d22e57b  release, PASS           +25.6     0       +13.9     0         0      9,359   Release 1.3
+draws-4         c612af7  DRC draws               -         -       -         -         0      -       Release 1.3
+rebuild-1       73290a8  release 1.1, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.3
+rebuild-2       0c1fc50  release 1.2, PASS       +28.8     0       +13.4     0         0      9,508   Release 1.3
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

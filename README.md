@@ -60,7 +60,7 @@ the SRAM's typical-only timing and power views are estimates. The RTL is frozen 
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 81.6% (b1), 81.1% (a2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2) | global-route map, `make congestion-report` |
-| DRC, LVS | clean | 0 markers beyond stock rules in four draws (204 of 451 windows), LVS clean | the same in three draws (178 of 451 windows), LVS clean | the same in the run's draw (91 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | 0 markers beyond stock rules in four draws (204 of 451 windows), LVS clean | the same in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -80,8 +80,9 @@ What is open or qualified:
   signal wires. Ten draws on release 1.0 together reached 263 windows (58.3%), four draws on
   release 1.1 reached 204 (45.2%) and three on release 1.2 reached 178 (39.5%), every one of the
   lane region's and few over the SRAM clusters and the end regions, which hold few signal wires and
-  are drawn rarely. The recording run of release 1.3 drew 91 windows of its new layout. No draw found a marker beyond the stock rules, but DRC over the whole die
-  stays open (run record *DRC and mutant draws*).
+  are drawn rarely. Five draws on release 1.3's new layout reached 216 (47.9%). No draw found a
+  marker beyond the stock rules, but DRC over the whole die stays open (run record *DRC and mutant
+  draws*).
 - Hold at FF is +13.9 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
 - The sign-off's rtl check rests on random cycles for 1,376 of 45,439 compare points in the lanes'
@@ -108,13 +109,23 @@ top uses the views of `make views` as in release 1.2 and sets its clock to 909 p
 bin. The [integration notes](doc/integration.rst) give the power of both bins by kind, the
 insertion of the gated branches and what the top must know about the gates.
 
-Its figures are those of the recording run record-6 on commit `c612af7`, whose flow the release
-commit keeps unchanged (run record *Release 1.3*).
+Release 1.3 is commit `d22e57b`, which adds the recorded figures and documents to `c612af7`. Its
+`make signoff` on a clean checkout ran the sign-off command with the release bars (`--release`,
+nothing open), compared the figures with `runs/signoff.csv`, and ended in **SIGNOFF PASS** (29
+checks passed), with every own check, report, the final proof, the steady-tile power and the
+timing and power at 1.0 GHz passing after it (release-5, run record *Release 1.3*). Its figures,
+census, reports and views equal those of the recording run in the table above. Four more DRC draws
+on its layout brought the windows checked to 216 of 451, with no marker beyond the stock rules.
 
 Releases 1.1 and 1.2 stay buildable from their commits: in a clean clone, `git checkout 73290a8` or
 `git checkout 0c1fc50` and `make signoff` rebuild them with their own flow, constraints and
 `runs/signoff.csv`. The locked limits, testbench and test cases committed at both equal those of
-release 1.3, so the sign-off's comparison with the lock holds for them too.
+release 1.3, so the sign-off's comparison with the lock holds for them too. Done so on the day of
+release 1.3, each clean checkout's `make signoff` ended in **SIGNOFF PASS** (29 checks passed, the
+figures compared with its own `runs/signoff.csv`) with every own check and the final proof passing:
+`73290a8` with release 1.1's figures (setup +38.5 ps at 1.0 GHz, hold +15.4 ps, 81.5 mW) and
+`0c1fc50` with release 1.2's (setup +28.8 ps at 909 ps and +119.8 ps at 1.0 GHz, hold +13.4 ps,
+87.3 mW) (run record *Release 1.3*).
 
 ## Release 1.2
 
