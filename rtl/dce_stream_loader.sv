@@ -159,7 +159,21 @@ module dce_stream_loader (
     write_buffer <= load_buffer;
     write_bank <= word_index[6:5];
     write_address <= {word_index[9:7], word_index[4:0]};
-    write_data <= head[123:0];
   end
+
+  // write data, loaded with write_valid
+  logic write_load;
+
+  assign write_load = take_start | take_pixels | rst[1];
+
+  always_ff @(posedge clk) begin
+    if (write_load)
+      write_data <= head[123:0];
+  end
+
+  // Wherever write_valid is set, write_data must equal what a load at the previous edge would have given.
+  write_held: assert property (@(posedge clk) disable iff (rst[1])
+    write_valid |-> write_data === $past(head[123:0]))
+    else $error("write_data held at a write");
 
 endmodule

@@ -156,6 +156,7 @@ module softshell_dce #(
     .compute_write   (compute_write),
     .compute_address (compute_address),
     .compute_buffer  (compute_buffer),
+    .compute_step    (gather_step),
     .writeback_word  (writeback_word),
     .compute_data    (compute_data),
     .load_valid      (load_valid),
