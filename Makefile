@@ -285,6 +285,25 @@ power-report: $(BUILD_DIR)/final.def scripts/power_report.py
 	mv $(BUILD_DIR)/reports/power.txt.new $(BUILD_DIR)/reports/power.txt
 	cat $(BUILD_DIR)/reports/power.txt
 
+# Setup at SS on the sign-off's worst ends, at the tree stage and on the final database, against the sign-off
+.PHONY: setup-stages
+SETUP_STAGE_ENDS ?= 40
+setup-stages: $(BUILD_DIR)/reports/setup_stages.txt
+
+$(BUILD_DIR)/reports/setup_stages.txt: $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef \
+		$(SIGNOFF_OUT)/timing/func/SS/sta.tsv flow/setup_stages.tcl scripts/setup_stages.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/setup_stages.py $(SIGNOFF_OUT) --count $(SETUP_STAGE_ENDS) ends > $(BUILD_DIR)/reports/setup_ends.txt
+	{ SETUP_STAGE=4_cts SETUP_ENDS=$(BUILD_DIR)/reports/setup_ends.txt SETUP_OUT=$(BUILD_DIR)/reports/setup_4_cts.txt \
+		$(PNR_RUN) flow/setup_stages.tcl && \
+	  SETUP_STAGE=6_final SETUP_SPEF=$(BUILD_DIR)/final.spef SETUP_ENDS=$(BUILD_DIR)/reports/setup_ends.txt \
+		SETUP_OUT=$(BUILD_DIR)/reports/setup_final.txt $(PNR_RUN) flow/setup_stages.tcl; } > $(BUILD_DIR)/6_setup_stages.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/6_setup_stages.log; exit 1; }
+	$(PYTHON) scripts/setup_stages.py $(SIGNOFF_OUT) --count $(SETUP_STAGE_ENDS) table \
+		$(BUILD_DIR)/reports/setup_4_cts.txt $(BUILD_DIR)/reports/setup_final.txt > $@.new
+	mv $@.new $@
+	cat $@
+
 # Sign-off: everything again from a clean checkout to GDS, then one whole run and the project's own checks.
 # The checks run even when the sign-off run fails, and the target fails if either does.
 signoff:
@@ -293,7 +312,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
-		congestion-report equiv-final tile-window bin-1000 power-steady power-report \
+		congestion-report equiv-final tile-window bin-1000 power-steady power-report setup-stages \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 
