@@ -31,9 +31,9 @@ estimate_parasitics -placement
 
 # SRAM clock branches
 # Each SRAM gets a buffer of its own at its clock pin, hung on the tree net nearest to it that leads the
-# registers driving its pins by enough. A net is taken once the worst hold slack at the SRAM's inputs at FF
-# and the SRAM's lead on the earliest of those registers reach their targets, and the register-to-SRAM
-# setup slack at SS keeps its floor. The specification's clocking section derives the figures. A near net
+# registers driving its pins by enough. A net is taken once the worst hold slack at the SRAM's inputs at FF,
+# the SRAM's lead on the earliest of those registers and the hold slack at the registers that take its read
+# data reach their targets, and the register-to-SRAM setup slack at SS keeps its floor. The specification's clocking section derives the figures. A near net
 # keeps the branch wire short; a branch from the centre of the tree to a cluster at the end of the strip
 # took 75 ps of wire, which global routing priced at twice that.
 set branch_buffer BUFx6f_ASAP7_75t_L
@@ -106,6 +106,11 @@ foreach sram $srams {
     if {![llength $arrivals]} { error "$name: no registers drive its pins" }
     set earliest [tcl::mathfunc::min {*}$arrivals]
 
+    # The read data registers sit behind clock gates of their own, which the tree builder balances only
+    # coarsely, so a feed early enough for the inputs alone can cost hold cells on every read data bit.
+    set read_ends [get_fanout -from [get_pins $name/rd_out*] -endpoints_only]
+    if {![llength $read_ends]} { error "$name: its read data reaches no register" }
+
     lassign [[$sram findITerm clk] getAvgXY] found x y
     set label [string map {. _} $name]
     set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] sram_clock_driver_$label]
@@ -136,6 +141,7 @@ foreach sram $srams {
         estimate_parasitics -placement
         set hold [worst_slack $sram_pins slack_min]
         set setup [worst_slack $sram_pins slack_max]
+        set read_hold [worst_slack $read_ends slack_min]
         set sram_arrival [arrival_ff [get_pins $name/clk]]
         [$branch findITerm A] disconnect
         set lead [expr {$earliest - $sram_arrival}]
@@ -144,20 +150,21 @@ foreach sram $srams {
             set needed [expr {min($sram_arrival - ($sram_hold_target - $hold), $earliest - $sram_lead_target)}]
         }
         incr tries
-        set short [expr {min($hold - $sram_hold_target, $lead - $sram_lead_target)}]
+        set short [expr {min($hold - $sram_hold_target, $lead - $sram_lead_target, $read_hold - $hold_margin)}]
         if {$setup >= $sram_setup_floor && ($best eq "" || $short > [lindex $best 5])} {
-            set best [list $feed $hold $setup $distance $lead $short]
+            set best [list $feed $hold $setup $distance $lead $short $read_hold]
         }
         if {($short >= 0 && $setup >= $sram_setup_floor) || $tries >= $branch_tries} break
     }
     if {$best eq ""} { error "$name: no tree net keeps the setup floor" }
-    lassign $best feed hold setup distance lead
+    lassign $best feed hold setup distance lead short read_hold
     [$branch findITerm A] connect $feed
     estimate_parasitics -placement
     if {$hold < $sram_hold_target} { puts "WARNING $name: best input hold [format %.1f $hold] ps is under the target" }
     if {$lead < $sram_lead_target} { lappend short_leads $name }
-    puts [format "SRAM clock %s: fed from %s %.1f um away, input hold %.1f ps at FF, lead %.1f ps, input setup %.1f ps" \
-        $name [$feed getName] [expr {double($distance) / $dbu}] $hold $lead $setup]
+    if {$read_hold < $hold_margin} { puts "WARNING $name: read data hold [format %.1f $read_hold] ps is under the margin" }
+    puts [format "SRAM clock %s: fed from %s %.1f um away, input hold %.1f ps at FF, lead %.1f ps, input setup %.1f ps, read hold %.1f ps" \
+        $name [$feed getName] [expr {double($distance) / $dbu}] $hold $lead $setup $read_hold]
     set_dont_touch [get_cells [$branch getName]]
 }
 
