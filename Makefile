@@ -254,7 +254,7 @@ $(VIEWS) &: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/final.gds
 
 # The 1.0 GHz bin: sign-off timing and power of the same layout at 1,000 ps, with the workload run at
 # that period, in a run of its own
-.PHONY: bin-1000 power-steady tile-window power-report
+.PHONY: bin-1000 power-steady tile-window power-report load-use
 BIN_1000_OUT ?= build/signoff/$(DESIGN)_1000
 bin-1000:
 	FUNC_PERIOD_PS=1000 $(SIGNOFF_RUN) signoff/$(DESIGN)_1000.toml --only slack,power --out $(BIN_1000_OUT)
@@ -272,6 +272,21 @@ tile-window: $(DESIGN_JSON) scripts/tile_window.sv scripts/check_tile_window.py 
 		$(SIM_TOP) tile_window +test=workload +period_ns=0.909 > $(TILE_WINDOW_DIR)/sim.log 2>&1 \
 		|| { tail -20 $(TILE_WINDOW_DIR)/sim.log; exit 1; }
 	$(PYTHON) scripts/check_tile_window.py $(TILE_WINDOW_DIR)/sim.log signoff/$(DESIGN)_steady.toml
+
+# Loads that nothing reads: load, use and change of register groups over the workload, by a monitor around
+# the bench, priced with the sign-off power run of the same workload. It reads the layout and the power
+# run without building them.
+LOAD_USE_DIR = $(CHECK_DIR)/load_use
+load-use: $(DESIGN_JSON) scripts/load_use.sv scripts/load_use.py scripts/power_report.py $(SRAM_MODEL) $(CLOCK_GATE_MODEL)
+	@test -n "$(RTL_FILES)" || $(NO_RTL)
+	@mkdir -p $(LOAD_USE_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(SRAM_MODEL) -v $(CLOCK_GATE_MODEL) tb/softshell_dce_tb.sv scripts/load_use.sv \
+		$(SIM_TOP) load_use +test=workload +period_ns=0.909 > $(LOAD_USE_DIR)/sim.log 2>&1 \
+		|| { tail -20 $(LOAD_USE_DIR)/sim.log; exit 1; }
+	$(PYTHON) scripts/load_use.py $(LOAD_USE_DIR)/sim.log $(SIGNOFF_OUT) $(BUILD_DIR)/final.def \
+		--rst $(LOAD_USE_DIR)/table.rst > $(LOAD_USE_DIR)/report.txt.new
+	mv $(LOAD_USE_DIR)/report.txt.new $(LOAD_USE_DIR)/report.txt
+	cat $(LOAD_USE_DIR)/report.txt
 
 # Power by kind, unit, tree level and gate, and register activity, from the sign-off runs
 power-report: $(BUILD_DIR)/final.def scripts/power_report.py
