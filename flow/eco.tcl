@@ -48,10 +48,10 @@ set routed_pins [net_pins $block]
 # with 436 buffers and 96 resized cells for two failing ends.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
-# Setup at SS is repaired only where the hold cells have cost it, and hold again on the ends that this
+# Setup at SS is repaired only on ends under the ECO's margin, and hold again on the ends that this
 # repair broke
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves
+if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 }
 

@@ -78,6 +78,13 @@ set eco_hold_margin 14
 set route_hold_loss 6
 set hold_margin [expr {$eco_hold_margin + $route_hold_loss}]
 
+# Setup in the ECO
+# On the first routed layout of release 1.4 the flow's extraction read the packer's input ends from
+# out_ready 9.6 ps better than the sign-off (-1.9 against -11.5 ps), because the sign-off's mean clock
+# arrival, from which the port budgets count, came 7.3 ps later. The ECO therefore repairs setup at SS
+# to 10 ps wherever the flow reads less.
+set eco_setup_margin 10
+
 # Scan
 set scan_chains 8
 set reset_sync_instance *reset_sync
