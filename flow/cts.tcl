@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+# Unbounded, the builder spends skew on timing. With the 687 clock gates of release 1.4 it then clocked
+# the gather's step branch 10 ps later at FF than in release 1.3, and 724 register inputs came out under
+# the hold margin before repair (451 in release 1.3). A 10 ps bound gave 554 and 306 fewer hold cells, for
+# 88 more tree buffers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none -max_skew 10
 estimate_parasitics -placement
 
 # SRAM clock branches
