@@ -35,3 +35,6 @@ GDS_PYTHON = $(PYTHON_EXE)
 
 # Sign-off
 SIGNOFF_RUN = signoff run
+
+# Sequential equivalence of the RTL against a frozen revision, from reset: tools/seq_equiv.py OUT_DIR
+SEQ_EQUIV_RUN = $(PYTHON) tools/seq_equiv.py
