@@ -319,6 +319,18 @@ $(BUILD_DIR)/reports/setup_stages.txt: $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/final
 	mv $@.new $@
 	cat $@
 
+# Sequential equivalence of the RTL against the frozen reference from reset, with the SRAMs as boxes whose
+# write data counts only while they write (tests/seq_equiv). Only a proof passes.
+SEQ_EQUIV_REFERENCE ?= 5cca401
+SEQ_EQUIV_BUDGET ?= 1800
+SEQ_EQUIV_THREADS ?= 4
+SEQ_EQUIV_DIR = $(BUILD_DIR)/seq_equiv
+
+.PHONY: seq-equiv
+seq-equiv: $(DESIGN_JSON) $(RTL_FILES) tools/seq_equiv.py tests/seq_equiv/dce_sram.sv tests/seq_equiv/lower.tcl
+	$(SEQ_EQUIV_RUN) $(SEQ_EQUIV_DIR) --reference $(SEQ_EQUIV_REFERENCE) \
+		--threads $(SEQ_EQUIV_THREADS) --budget $(SEQ_EQUIV_BUDGET)
+
 # Sign-off: everything again from a clean checkout to GDS, then one whole run and the project's own checks.
 # The checks run even when the sign-off run fails, and the target fails if either does.
 signoff:
