@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it. A second review later added DR-12 to DR-14, and the review of the power
-recovery plan of release 1.3 added DR-15 to DR-19. Each row gives the failing case, the
+recovery plan of release 1.3 added DR-15 to DR-19, and the review of the RTL power plan of
+release 1.4 added DR-20 to DR-23. Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -136,7 +137,8 @@ fix now in the specification, and the test or run that covers it.
        RTL could not be proved against the frozen RTL, and the frozen function would rest on the
        locked testbench alone.
      - medium
-     - Gating comes from synthesis only, and the RTL stays frozen at ``5cca401``.
+     - Gating comes from synthesis only, and the RTL stays frozen at ``5cca401``. Release 1.4
+       changes the RTL after all, with the safeguards of DR-20 to DR-23.
      - The final proof of the gated netlist against the RTL.
    * - DR-18
      - The proof synthesized again and required the same netlist, while a gated netlist needs the
@@ -154,3 +156,42 @@ fix now in the specification, and the test or run that covers it.
      - The target is 3.6 mW off the logic's share on the sign-off workload, and the records also
        give the power over the steady tiles alone, before and after.
      - The power tables of the power recovery record and of the release 1.3 record.
+   * - DR-20
+     - Loading the compute read data only when a read returns would change what the window gather
+       takes where no read returns. In stripe 15 row 32 is absent and bank 0 is not read, yet the
+       gather still takes ``compute_data[0]`` into its window and lane 1's lower neighbor. The
+       same holds for bank 3 at stripe 0 from pass 1 on, and for banks 2 and 3 when the tile's
+       last odd pixel takes its right neighbor. Only zero confidence hides the held value, so an
+       assertion of equality wherever the value is used fails about 960 cycles into the first
+       tile.
+     - medium
+     - ``compute_data`` loads at the gather's step and two cycles later (``compute_load``), for
+       every bank, so the gather sees the frozen RTL's value in every cycle that it reads.
+     - The assertion ``compute_held`` in every bench run, seen failing with the later take cut.
+   * - DR-21
+     - An enable on a register without a reset is low through reset, so the register keeps its
+       unknown power-up value until its first load, and the four-state reset check fails on the
+       RTL and on the gated netlist.
+     - medium
+     - Every register without a reset that gets an enable has its unit's reset leaf ORed into the
+       enable, as the RTL clock gate wrapper does.
+     - The four-state reset check on the RTL and on the synthesized netlist.
+   * - DR-22
+     - A sequential proof of the new RTL against ``5cca401`` with the SRAMs cut out compares each
+       SRAM's data input, and the held ``sram_data`` differs from the frozen one in cycles with the
+       write enable low, so the proof ends not equivalent.
+     - medium
+     - For that proof only, a harness outside ``rtl/`` presents each SRAM's data input as
+       ``(ce & we) ? wdata : 0`` in both designs. Its outcome is recorded as it comes, and an
+       undecided or failing proof is never counted as a pass.
+     - The sequential proof in the release 1.4 record.
+   * - DR-23
+     - A stuck-at-1 mutant on a new enable is the frozen RTL, so every run passes, and mutants are
+       drawn without assertions. Only a proof can replace such a mutant, and it may stay
+       undecided, while the default draw had few control mutants to spare.
+     - medium
+     - Each kind's enable is written once as one named signal, ``compute_data`` loads wherever
+       the gather reads it, and the mutant check runs on the new RTL for the default seed and
+       seeds 1 to 6 before any layout work. A survivor gets a better test where one can exist, or
+       stays a listed miss with its reason.
+     - The mutant draws in CI and in the release 1.4 record.
