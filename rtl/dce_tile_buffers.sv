@@ -9,7 +9,7 @@ module dce_tile_buffers #(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
-  input  logic [3:0]             rst,
+  input  logic [4:0]             rst,
   input  logic [3:0]             compute_enable,
   input  logic [3:0]             compute_write,
   input  logic [3:0][7:0]        compute_address,
@@ -190,8 +190,10 @@ module dce_tile_buffers #(
   logic [3:0]      compute_load;
   logic [3:0]      pack_load;
 
+  // The step and return flags take a reset leaf of their own, since the bank leaves are near their
+  // fanout limit.
   always_ff @(posedge clk) begin
-    if (rst[0]) begin
+    if (rst[4]) begin
       read_step <= '0;
       pack_return <= '0;
     end

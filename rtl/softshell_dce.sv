@@ -32,7 +32,8 @@ module softshell_dce #(
   localparam int GATHER_LEAF = BUFFER_LEAF + BUFFER_RESETS;
   localparam int SEQUENCER_LEAF = GATHER_LEAF + GATHER_RESETS;
   localparam int LANE_LEAF = SEQUENCER_LEAF + SEQUENCER_RESETS;
-  localparam int LEAVES = LANE_LEAF + LANES;
+  localparam int READ_LEAF = LANE_LEAF + LANES;
+  localparam int LEAVES = READ_LEAF + 1;
 
   // table load copies per lane, one per six configuration registers
   localparam int LOAD_COPIES = 54;
@@ -151,7 +152,7 @@ module softshell_dce #(
 
   dce_tile_buffers #(.LANES(LANES)) buffers (
     .clk             (clk),
-    .rst             (reset_leaf[BUFFER_LEAF +: BUFFER_RESETS]),
+    .rst             ({reset_leaf[READ_LEAF], reset_leaf[BUFFER_LEAF +: BUFFER_RESETS]}),
     .compute_enable  (compute_enable),
     .compute_write   (compute_write),
     .compute_address (compute_address),
