@@ -12,13 +12,13 @@ import power_report
 # Group, distinct enables an RTL enable would need, the enable (a signal one cycle ahead of the use),
 # and how the monitor counts use.
 GROUPS = [
-    ("buffers.sram_data", 8, "sram_enable & sram_write of the SRAM, as set in the cycle before",
+    ("buffers.sram_data", 8, "sram_data_load in the RTL, the next sram_write",
      "its SRAM writes at the next edge"),
-    ("buffers.compute_data", 1, "gather step two stages before the read registers, and that delayed by two",
+    ("buffers.compute_data", 1, "compute_load in the RTL, the gather's step and two cycles later",
      "a gather step (current, row_copy) and two cycles after one (lane_right)"),
-    ("buffers.pack_data", 4, "tag_valid[2] with the tag's bank", "packer collect stage takes the bank"),
-    ("buffers.load_data_q", 1, "load_valid", "any load hit"),
-    ("loader.write_data", 1, "the loader's take_start | take_pixels", "write_valid"),
+    ("buffers.pack_data", 4, "pack_load in the RTL, a pack read of the bank returning", "packer collect stage takes the bank"),
+    ("buffers.load_data_q", 1, "load_data_load in the RTL, load_valid", "any load hit"),
+    ("loader.write_data", 1, "write_load in the RTL, take_start | take_pixels", "write_valid"),
     ("gather.writeback_word", 2, "a compute write command for a bank of the lane, two stages ahead",
      "an SRAM takes it (compute write hit, load select low)"),
     ("buffers.load_select", 8, "D != Q on one bit of the copy", "loads that change it (D != Q)"),

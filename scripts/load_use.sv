@@ -160,14 +160,14 @@ module load_use;
     // SRAM pin data: read when its SRAM takes a write at this edge
     for (int x = 0; x < 2; x++)
       for (int b = 0; b < 4; b++)
-        tally(SRAM_DATA, 4 * x + b, 1'b1,
+        tally(SRAM_DATA, 4 * x + b, bench.dut.buffers.sram_data_load[x][b] === 1'b1,
               (bench.dut.buffers.sram_enable[x][b] & bench.dut.buffers.sram_write[x][b]) === 1'b1,
               bench.dut.buffers.sram_data[x][b] !== p_sram_data[x][b]);
 
     // compute read registers: current and row_copy take them on a step, lane_right takes the next
     // word (the odd pixel's right neighbor) two cycles after a step
     for (int b = 0; b < 4; b++)
-      tally(COMPUTE_DATA, b, 1'b1, step | step_2, bench.dut.buffers.compute_data[b] !== p_compute_data[b]);
+      tally(COMPUTE_DATA, b, bench.dut.buffers.compute_load[b] === 1'b1, step | step_2, bench.dut.buffers.compute_data[b] !== p_compute_data[b]);
     if (step_2 && !step)
       lane_right_only++;
     // the phases behind that: even select high the cycle after a step, low two cycles after
@@ -181,7 +181,7 @@ module load_use;
 
     // pack read registers: the collect stage takes bank tag_bank when tag_valid[3]
     for (int b = 0; b < 4; b++)
-      tally(PACK_DATA, b, 1'b1,
+      tally(PACK_DATA, b, bench.dut.buffers.pack_load[b] === 1'b1,
             bench.dut.packer.tag_valid[3] === 1'b1 && bench.dut.packer.tag_bank[0] === 2'(b),
             bench.dut.buffers.pack_data[b] !== p_pack_data[b]);
     if (bench.dut.packer.tag_valid[3] === 1'b1 && bench.dut.packer.tag_bank !== {8{bench.dut.packer.tag_bank[0]}})
@@ -189,8 +189,8 @@ module load_use;
 
     // load data: load_data_q read by a load hit, the loader's write data by write_valid
     any_load_hit = |bench.dut.buffers.load_hit === 1'b1;
-    tally(LOAD_DATA_Q, 0, 1'b1, any_load_hit, bench.dut.buffers.load_data_q !== p_load_data_q);
-    tally(WRITE_DATA, 0, 1'b1, bench.dut.loader.write_valid === 1'b1,
+    tally(LOAD_DATA_Q, 0, bench.dut.buffers.load_data_load === 1'b1, any_load_hit, bench.dut.buffers.load_data_q !== p_load_data_q);
+    tally(WRITE_DATA, 0, bench.dut.loader.write_load === 1'b1, bench.dut.loader.write_valid === 1'b1,
           bench.dut.loader.write_data !== p_write_data);
 
     // write-back word of lane l: read when an SRAM of bank b (b % 2 == l) takes it at this edge, a
