@@ -10,10 +10,13 @@ read_lef $platform/lef/${macro_master}.lef
 read_def $build_dir/5_1_grt.def
 
 # The flow's global routes do not travel in a DEF, so this session routes the same placement again with
-# the flow's layers and adjustment.
+# the flow's layers and adjustment. On the layout with the RTL load enables this router was still
+# removing overflow after 25 minutes on one thread, where the flow's router had none, so it stops
+# after five rounds. The map is then this router's estimate, and the flow's own M6 report
+# (make congestion-report) stays the measure.
 set_routing_layers -signal $signal_layer_low-$signal_layer_high -clock $clock_layer_low-$signal_layer_high
 set_global_routing_layer_adjustment $signal_layer_low-$signal_layer_high $route_adjustment
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 5
 
 # Heat map over the macro outlines, without cells, wires or the grid
 gui::set_display_controls "Layers/*" visible false
