@@ -7,9 +7,9 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.3, the recording sign-off run of commit
-``c612af7`` on a clean checkout (record-6), and from the views and reports that the same build
-wrote (run record *Release 1.3*).
+Unless a figure says otherwise, it comes from release 1.4, the recording sign-off run of commit
+``d8658bd`` on a clean checkout (record-8), and from the views and reports that the same build
+wrote (run record *RTL load enables at 1.1 GHz*).
 
 Speed grades
 ------------
@@ -86,26 +86,28 @@ less setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               292.8 ps      182.3 ps
-latest register                 340.6 ps      225.9 ps
-mean over 14,753 registers      305.3 ps      193.9 ps
-SRAM clock pins                 183.7 to      128.7 to
-                                262.4 ps      174.4 ps
+earliest register               276.5 ps      168.8 ps
+latest register                 313.0 ps      197.2 ps
+mean over 14,767 registers      290.8 ps      179.6 ps
+SRAM clock pins                 202.4 to      128.9 to
+                                244.0 ps      152.6 ps
 ==============================  ============  ============
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
 at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
 takes its clock from the nearest tree net that gives its inputs enough hold and a lead of at least
-20 ps at FF, so the leads differ: 25.2 ps (``a2``) to 69.5 ps (``a3``) at FF on the routed design.
-``a3`` and ``b3`` hang on a net near the root, about 200 um away, and the others on nets near them.
+20 ps at FF, and that keeps the hold of the registers taking its read data, so the leads differ:
+33.0 ps (``b1``) to 52.9 ps (``b0``) at FF on the routed design. ``a3``, ``b2`` and ``b3`` hang on
+a net near the root, 100 to 150 um away, and the others on nets near them.
 These arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Clock gates
 -----------
 
-Besides the gather's step gate and one gate per lane, synthesis put 346 clock gates in place of
-the hold multiplexers of registers that share an enable, so 2,019 flops sit behind them (many of
-them behind a lane gate as well). Every gate's test enable is ``scan_en``: in the shift mode every
+Besides the gather's step gate and one gate per lane, synthesis put 684 clock gates in place of
+the hold multiplexers of registers that share an enable, so 4,011 flops sit behind them (many of
+them behind a lane gate as well). Since release 1.4 these include the SRAM write data, the read
+data and the load data registers, which the RTL loads only where their value is used. Every gate's test enable is ``scan_en``: in the shift mode every
 gate is open and every flop shifts, and in operation ``scan_en`` must be held low. No gate drives a
 port register, and no scan chain starts behind a gate, so the port timing below and the ``scan_in``
 hold are those of the free tree. The gated branches are balanced against the rest of the tree:
@@ -113,22 +115,22 @@ hold are those of the free tree. The gated branches are balanced against the res
 ================================  ======================  ======================
 Registers (arrival, min to max)   SS                      FF
 ================================  ======================  ======================
-free tree (4,554)                 297.7 to 340.6 ps       187.3 to 225.9 ps
-behind lane 0's gate (2,753)      293.2 to 308.3 ps       185.6 to 194.6 ps
-behind lane 1's gate (2,753)      293.6 to 311.6 ps       185.0 to 198.5 ps
-behind the gather's gate (2,674)  293.1 to 309.1 ps       182.3 to 195.6 ps
-behind the 346 new gates (2,019)  292.8 to 334.0 ps       183.5 to 222.5 ps
+free tree (2,576)                 287.0 to 308.4 ps       174.8 to 194.8 ps
+behind lane 0's gate (2,753)      287.6 to 295.0 ps       173.7 to 182.3 ps
+behind lane 1's gate (2,753)      278.6 to 284.0 ps       169.8 to 176.5 ps
+behind the gather's gate (2,674)  278.9 to 286.8 ps       171.8 to 179.0 ps
+behind the 684 new gates (4,011)  276.5 to 313.0 ps       168.8 to 197.2 ps
 ================================  ======================  ======================
 
-The gates' enables meet setup by 290.9 ps at SS and hold by 48.3 ps at FF, and the gates' test
-enables meet setup from ``scan_en`` by 1,678.2 ps in the shift mode. The gates are inside the
+The gates' enables meet setup by 113.6 ps at SS and hold by 46.0 ps at FF, and the gates' test
+enables meet setup from ``scan_en`` by 1,441.5 ps in the shift mode. The gates are inside the
 block and need nothing from the top but ``scan_en``.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (305.3 ps at SS and 193.9 ps at FF after the pin edge). They are the same in both bins.
+registers (290.8 ps at SS and 179.6 ps at FF after the pin edge). They are the same in both bins.
 
 ===========================  =========================================================
 Item                         Budget
@@ -147,28 +149,28 @@ load. Its times count from the clock edge at the ``clk`` pin.
 ========================  ========================  ========================  =======================
 Figure                    func SS                   func FF                   shift FF
 ========================  ========================  ========================  =======================
-worst input setup         125.8 ps (out_ready)      48.4 ps (out_ready)       568.3 ps (scan_en)
-worst input hold          220.2 ps (in_data[51])    149.0 ps (in_data[51])    149.0 ps (in_data[51])
-latest clock-to-output    600.9 ps (out_data[30])   344.5 ps (out_data[30])   344.5 ps
-earliest clock-to-output  462.3 ps (scan_out[2])    285.7 ps (scan_out[2])    285.7 ps
+worst input setup         153.4 ps (out_ready)      52.9 ps (out_ready)       549.3 ps (scan_en)
+worst input hold          208.8 ps (in_data[62])    137.6 ps (in_data[65])    143.9 ps (scan_en)
+latest clock-to-output    616.5 ps (out_data[54])   349.4 ps (out_data[44])   349.4 ps
+earliest clock-to-output  473.7 ps (scan_out[0])    273.0 ps (scan_out[3])    273.0 ps
 ========================  ========================  ========================  =======================
 
 Against the budgets this leaves, at SS and 909 ps, an input that arrives 400 ps after the mean
-arrival (705.3 ps after the pin edge) 77.9 ps ahead of the 783.2 ps that ``out_ready`` needs, and
-the latest output 163.4 ps ahead of the 764.3 ps at which the receiver's 450 ps begin. In the 1.0
-GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (193.9 ps) holds 44.9 ps
-longer than ``in_data[51]`` needs, and the earliest output changes 91.8 ps after the mean arrival.
-In the shift mode at SS, ``scan_en`` needs 1,107.9 ps of setup against 5 ns. The 30 ps and 8 ps of
+arrival (690.8 ps after the pin edge) 64.8 ps ahead of the 755.6 ps that ``out_ready`` needs, and
+the latest output 133.3 ps ahead of the 749.8 ps at which the receiver's 450 ps begin. In the 1.0
+GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (179.6 ps) holds 42.0 ps
+longer than ``in_data[65]`` needs, and the earliest output changes 93.4 ps after the mean arrival.
+In the shift mode at SS, ``scan_en`` needs 1,201.9 ps of setup against 5 ns. The 30 ps and 8 ps of
 uncertainty are the top's to apply, as are its own wires to the pins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 196.8 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 186.3 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The top should time ``rst_n`` the same way and ignore those arcs.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +13.9 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +14.1 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -190,15 +192,15 @@ logic's share is the rest.
 Power at TT (mW)               1.1 GHz       1.1 GHz,      1.0 GHz
                                              steady tiles
 =============================  ============  ============  ============
-SRAMs (8)                      49.30         49.43         47.11
-flop clock pins                12.83         14.50         11.67
-flop data                      6.65          8.39          6.05
-clock tree                     6.56          7.27          5.97
-clock gates                    0.18          0.19          0.16
-hold cells                     0.10          0.13          0.09
-other logic                    9.09          11.33         8.27
-total                          84.69         91.23         79.32
-logic's share                  35.39         41.80         32.21
+SRAMs (8)                      49.36         49.50         47.17
+flop clock pins                10.86         12.60         9.89
+flop data                      5.77          7.35          5.25
+clock tree                     7.62          8.43          6.93
+clock gates                    0.63          0.70          0.58
+hold cells                     0.11          0.14          0.10
+other logic                    8.45          10.57         7.69
+total                          82.80         89.29         77.60
+logic's share                  33.44         39.79         30.43
 =============================  ============  ============  ============
 
 The steady tiles are the five tile intervals over which the bench measures the tile rate, with
@@ -206,8 +208,8 @@ loading, computing and unloading all at work. The 1.0 GHz figures come from the 
 bench at 1.0 ns. Leakage is 1.07 mW at TT.
 
 The specification allows a static IR drop of 3% of the supply on each rail. At the workload's power
-at 1.1 GHz, 84.7 mW with the SRAMs counted as above, the block drops 1.16% (8.1 mV of 0.7 V), fed
-at its own M9 pins. That leaves 1.84% of the supply (12.9 mV) to the top's grid down to those pins,
+at 1.1 GHz, 82.8 mW with the SRAMs counted as above, the block drops 1.20% (8.4 mV of 0.7 V), fed
+at its own M9 pins. That leaves 1.80% of the supply (12.6 mV) to the top's grid down to those pins,
 since the drops of the two levels add.
 
 Modes

@@ -184,14 +184,14 @@ Reset
 ``rst_n`` passes as data through the two flip-flops of ``dce_reset_sync``, which have no reset of
 their own, so both assertion and release are clocked. ``dce_reset_tree`` then spreads the
 synchronizer's output through two levels of registered copies. The first level has two copies,
-and the second level has 36 leaves, each active high and given to one unit.
+and the second level has 37 leaves, each active high and given to one unit.
 
 ===================  ======
 Unit                 Leaves
 ===================  ======
 stream loader        5
 stream packer        3
-tile buffers         4
+tile buffers         5
 window gather        1
 sequencer            21
 pixel lanes          1 each
@@ -414,7 +414,10 @@ Clock tree and scan
 -------------------
 
 The tree starts at the ``clk`` pin on the west edge and is built from LVT buffers, with its trunk
-nets at double spacing. The SRAM clock pins are taken off the net while the tree is built, and
+nets at double spacing. Its skew is bounded at 10 ps. Unbounded, the tree builder spends skew on
+timing, and with the clock gates of release 1.4 it clocked the gather's step branch about 10 ps
+late at FF, so that many register-to-register transfers fell under the hold margin and took hold
+cells. The SRAM clock pins are taken off the net while the tree is built, and
 each SRAM then gets a buffer of its own at its clock pin, hung on a tree net ahead of the registers
 that drive its pins.
 
@@ -430,7 +433,11 @@ after routing. Because that hold rests on the typical-only view, the SRAM must a
 earliest register that drives it by 20 ps at FF on the routed design, which the clock report checks,
 and the script asks 26 ps on placement wires. The lead costs the register-to-SRAM paths setup at SS,
 and a net is refused if their worst setup slack falls under 200 ps, which is 22% of the period beyond
-the derate on the typical-only view. The nets near the SRAMs often lead by too little, so some
+the derate on the typical-only view. The read data registers (``compute_data`` and ``pack_data``)
+sit behind clock gates of their own, so a net that leads far more than needed costs hold on every
+read data bit. A net is therefore taken only once the hold at those registers also reaches the
+20 ps margin. Without that, ``a0`` hung on the root net 112 ps ahead of its registers, and its
+read data needed 115 hold cells. The nets near the SRAMs often lead by too little, so some
 branches hang on nets near the centre of the tree, up to about 200 um away. Where no net gives an
 SRAM its lead, because a long branch wire costs more than the earlier net gains, the registers that
 drive it and are clocked within 26 ps of it get a clock buffer of their own on their leaf, which
@@ -468,6 +475,28 @@ sign-off's instance power), so four flops pay for their gate once their enable i
 ``queue`` changes in under 1% of cycles. With two bits as the least group synthesis gated only 19
 bits more. In release 1.3 synthesis gates 2,026 bits behind 346 gates, many of them behind a lane
 gate.
+
+Release 1.4 gives five register groups an enable in the RTL, because the measurement of release 1.3
+showed that they load on every cycle while few loads are read (run record *RTL load enables at
+1.1 GHz*). Each enable is one named signal, ORed with its unit's reset leaf like the RTL gates.
+The last column gives the share of cycles in which each loads over the workload.
+
+========================  =======================================  ==================  =====
+Register                  Loads when                               Enable              Loads
+========================  =======================================  ==================  =====
+``buffers.sram_data``     its SRAM writes at the next edge         ``sram_data_load``  12.6%
+``buffers.compute_data``  the gather's step and two cycles later   ``compute_load``    40.3%
+``buffers.pack_data``     a pack read of its bank returns          ``pack_load``       3.3%
+``buffers.load_data_q``   a loader write is on its way             ``load_data_load``  20.2%
+``loader.write_data``     ``write_valid`` is set at the next edge  ``write_load``      20.2%
+========================  =======================================  ==================  =====
+
+``compute_data`` follows the gather's step, not the reads, because the gather also takes banks that
+were not read (row -1 in stripe 0, row 32 in stripe 15 and the word past the last), and so it
+sees the same values as before in every cycle that it reads. An assertion on each group checks that
+in every cycle where the value is used it equals what a load at the previous edge would have given.
+Synthesis gates these enables as the others, so release 1.4 holds 684 gates from synthesis on
+4,018 bits.
 
 The loader's ``head``, ``spare`` and ``ready_q`` registers and the packer's output registers stay on
 the free clock, so that the input hold and the port-register offsets keep their release 1.2
@@ -519,7 +548,8 @@ from a simulation of the final netlist and the extracted parasitics. Each SRAM c
 power of its Liberty view at that activity, about 3.16 mW, plus the 3 mW that the specification
 assumes, so 6.16 mW each and 49.2 mW for the eight, and the static IR drop is computed at that
 total. The rest is the logic's share, which the layout can change. In release 1.2 it was 38.07 mW
-of 87.31 mW, and release 1.3 aims at 34.5 mW at the same grade.
+of 87.31 mW, and releases 1.3 and 1.4 aim at 34.5 mW at the same grade. Release 1.3 reached 35.39
+mW with gating from synthesis alone, and release 1.4 33.44 mW with the RTL load enables.
 
 ``make power-report`` takes the sign-off's figure apart by kind and unit. A flop's clock pin is
 priced by fitting each flop master's internal power to its clock edges and its output changes, so
@@ -549,8 +579,13 @@ of the lanes' datapath.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``5cca401``, after the fanout work and the removal of registers that
-drove nothing, once a whole sign-off run had passed the bench, coverage, mutants, equivalence and
-gate-level simulation on it. A later change to ``rtl/`` needs a reason from a report, a review
+The RTL was first frozen at commit ``5cca401``, after the fanout work and the removal of registers
+that drove nothing, once a whole sign-off run had passed the bench, coverage, mutants, equivalence
+and gate-level simulation on it. Releases 1.0 to 1.3 are built from that RTL. The power
+measurement of release 1.3 was the reason for one change after it, the load enables of release 1.4,
+reviewed as DR-20 to DR-23 in the design review (commit ``a14ea4b``). Its first recording run
+found one reset leaf of the tile buffers over the fanout limit, so the flags that time the new
+enables got a leaf of their own (commit ``e7bfc65``). The RTL is frozen again at ``e7bfc65``, which
+passed the bench with its assertions, the reset and latency checks, coverage and seven mutant draws. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and goes through the same review as the plan. Coverage runs in CI from
 the freeze on.

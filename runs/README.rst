@@ -8,7 +8,9 @@ routing, DRC the router's markers after detailed routing. From timing-12 on, sla
 the grade trials ran on working trees over the commit given, whose flow the commit
 named for grade-5 and grade-7 then took in. The power trials from gate-8 on ran the same way, with
 the sign-off's timing and power checks on the routed layout; their stage column gives the logic's
-share of the power at 909 ps, and commit afe99d9 took in the settings of price-2. Area is the standard-cell area without
+share of the power at 909 ps, and commit afe99d9 took in the settings of price-2. So does the stage
+column of trial-1 to trial-3, the layouts of the RTL with load enables; trial-1 had the power of
+trial-2, since the ECO of trial-2 only swapped one input buffer's threshold voltage. Area is the standard-cell area without
 macros, fill or taps, in um2. Runs route-1 and signoff-1 were made on commit 75cd4f9 with the two
 floorplan changes that commit b7b3256 then took in (macros on the M4 track grid and one site
 between back-to-back macros), because without them detailed routing could not reach the SRAM pins.
@@ -69,9 +71,15 @@ release-5       d22e57b  release, PASS           +25.6     0       +13.9     0  
 draws-4         c612af7  DRC draws               -         -       -         -         0      -       Release 1.3
 rebuild-1       73290a8  release 1.1, PASS       +38.5     0       +15.4     0         0      9,585   Release 1.3
 rebuild-2       0c1fc50  release 1.2, PASS       +28.8     0       +13.4     0         0      9,508   Release 1.3
+trial-1         bb3156c  sign-off, 32.63 mW      -11.5     -106    +15.0     0         0      -       RTL load enables at 1.1 GHz
+trial-2         4add08f  sign-off, 32.63 mW      +7.7      0       +15.0     0         0      -       RTL load enables at 1.1 GHz
+trial-3         e56dc12  sign-off, 33.22 mW      +30.5     0       +14.3     0         0      -       RTL load enables at 1.1 GHz
+record-7        e56dc12  sign-off, PASS; own     +30.5     0       +14.3     0         0      9,622   RTL load enables at 1.1 GHz
+                         fanout check failed
+record-8        d8658bd  sign-off, PASS          +16.6     0       +14.1     0         0      9,574   RTL load enables at 1.1 GHz
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-6.
+from record-8; the congestion maps are the estimate of a route that stops after five rounds.

@@ -1,15 +1,15 @@
 name,figure,value
 softshell_dce,bench_tile_cycles,4118
-softshell_dce,cell_area_um2,9359.3
+softshell_dce,cell_area_um2,9574.06
 softshell_dce,core_area_um2,38046.2
 softshell_dce,die_area_um2,40190.1
 softshell_dce,excepted_endpoints,4
 softshell_dce,exceptions,5
-softshell_dce,hold_slack_ns,0.013911
+softshell_dce,hold_slack_ns,0.014133
 softshell_dce,max_delays_ns,0.3
 softshell_dce,period_ns,0.909
-softshell_dce,power_mw,84.6908
-softshell_dce,setup_slack_ns,0.025631
-softshell_dce,synth_cells,49997
-softshell_dce,timed_endpoints,77094
-softshell_dce,wire_length_um,533050
+softshell_dce,power_mw,82.7977
+softshell_dce,setup_slack_ns,0.01655
+softshell_dce,synth_cells,50107
+softshell_dce,timed_endpoints,78178
+softshell_dce,wire_length_um,560397

@@ -18,87 +18,107 @@ sequencer (magenta) and the stream packer (purple). The routed layout with its w
 
 ## Targets and results
 
-The block passes sign-off. Release 1.3 keeps the RTL, the testbench, the outline and the 1.1 GHz
-grade of release 1.2 and lowers the block's power: synthesis turns the enables shared by four or
-more register bits into clock gates, with the port registers and each scan chain's first flop left
-on the free clock, and placement and the repairs price power beside area and period (run record
-*Power recovery at 1.1 GHz*). The logic's share of the power fell from 38.07 to 35.39 mW, short of
-the 34.5 mW asked, which stays open below. `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `c612af7` ended in **SIGNOFF PASS** (28 checks passed, none failed, the goals
-included), and the project's own checks, the reports, the proof of the final netlist, the steady-tile
-power and the sign-off's timing and power of the same layout at 1.0 GHz passed after it (record-6 in
-[runs/](runs/README.rst)). The release 1.3 column comes from that run, the release 1.2 column from
-record-5 (commit `67516d5`) and the release 1.1 column from record-3 (commit `d7d0b92`), unless a
-row names another; release 1.0's figures are in the run record *Release 1.0*. Figures that rest on
-the SRAM's typical-only timing and power views are estimates. The RTL is frozen at commit `5cca401`.
+The block passes sign-off. Release 1.4 gives five register groups of the tile buffers and the loader
+load enables in the RTL, where the power measurement of release 1.3 showed loads that nothing reads,
+and synthesis turns them into clock gates as before (run record *RTL load enables at 1.1 GHz*). The
+RTL is frozen again at commit `e7bfc65`; releases 1.0 to 1.3 were built from the RTL frozen at
+`5cca401`. The logic's share of the power at 1.1 GHz fell from 35.39 to 33.44 mW, which meets the
+34.5 mW asked since release 1.3. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit `d8658bd` ended in **SIGNOFF PASS** (28 checks passed, none failed, the goals included), and
+the project's own checks, the reports, the proof of the final netlist, the steady-tile power and the
+sign-off's timing and power of the same layout at 1.0 GHz passed after it (record-8 in
+[runs/](runs/README.rst)). The release 1.4 column comes from that run, the release 1.3 column from
+record-6 (commit `c612af7`) and the release 1.2 column from record-5 (commit `67516d5`), unless a
+row names another; the figures of releases 1.0 and 1.1 are in their run records. Figures that rest
+on the SRAM's typical-only timing and power views are estimates.
 
-| Target | Required | Release 1.1 | Release 1.2 | Release 1.3 | Source |
+| Target | Required | Release 1.2 | Release 1.3 | Release 1.4 | Source |
 | --- | --- | --- | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0; 1.1 GHz from release 1.2 | +38.5 ps at 1.0 GHz | +28.8 ps at 1.1 GHz (909 ps), +119.8 ps at 1.0 GHz | +25.6 ps at 909 ps, +116.6 ps at 1.0 GHz | sign-off, func mode; `make bin-1000` |
-| Hold at SS and FF | slack >= 0, and +6 ps at FF kept for the top | +35.0 ps SS, +15.4 ps FF | +23.1 ps SS, +13.4 ps FF | +35.0 ps SS, +13.9 ps FF | sign-off, both modes |
-| Scan mode, `scan_en` timed | 200 MHz | setup +250.9 ps, hold +15.4 ps; `scan_en` +2,094.9 ps setup, +20.6 ps hold | setup +245.7 ps, hold +13.4 ps; `scan_en` +1,402.6 ps setup, +21.5 ps hold | setup +217.0 ps, hold +13.9 ps; `scan_en` +1,520.7 ps setup, +23.0 ps hold | sign-off, shift mode; path report |
+| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0; 1.1 GHz from release 1.2 | +28.8 ps at 1.1 GHz (909 ps), +119.8 ps at 1.0 GHz | +25.6 ps at 909 ps, +116.6 ps at 1.0 GHz | +16.6 ps at 909 ps, +107.6 ps at 1.0 GHz | sign-off, func mode; `make bin-1000` |
+| Hold at SS and FF | slack >= 0, and +6 ps at FF kept for the top | +23.1 ps SS, +13.4 ps FF | +35.0 ps SS, +13.9 ps FF | +37.6 ps SS, +14.1 ps FF | sign-off, both modes |
+| Scan mode, `scan_en` timed | 200 MHz | setup +245.7 ps, hold +13.4 ps; `scan_en` +1,402.6 ps setup, +21.5 ps hold | setup +217.0 ps, hold +13.9 ps; `scan_en` +1,520.7 ps setup, +23.0 ps hold | setup +219.2 ps, hold +14.1 ps; `scan_en` +1,441.5 ps setup, +15.2 ps hold | sign-off, shift mode; path report |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% derate | as required | as required | as required | sign-off sdc check |
-| Port budgets | input 400 ps, output 450 ps | within 28.9 ps | within 35.2 ps (limit 45 at 909 ps) | within 36.7 ps (limit 45 at 909 ps) | sign-off |
+| Port budgets | input 400 ps, output 450 ps | within 35.2 ps (limit 45 at 909 ps) | within 36.7 ps (limit 45 at 909 ps) | within 18.7 ps (limit 45 at 909 ps) | sign-off |
 | Read to write-back latency | at most 20 cycles | 19 cycles | 19 cycles | 19 cycles | own check, latency |
-| Register fanout after placement | at most 24 sinks | worst 20 | worst 20 | worst 21 | own check, fanout |
-| Final netlist against the RTL | proved | EQUIVALENT, 17.7 s | EQUIVALENT, 18.2 s | EQUIVALENT with the gating hints, 23.8 s | final proof in `make signoff` |
-| SLVT share | at most 25% of cells | 0% | 0.91% (504 cells, 4.5 uW of 22.4 uW cell leakage at TT) | 1.31% (706 cells, 5.9 uW of 24.2 uW cell leakage at TT) | own check, Vt share; `make vt-report` |
-| Static IR drop, each SRAM at its view's power plus the 3 mW assumed | at most 3% per rail | 1.06% (7.5 mV), fed at the M9 pins | 1.33% (9.3 mV), fed at the M9 pins | 1.16% (8.1 mV), fed at the M9 pins | sign-off |
-| Tile rate | at most 4,200 cycles a tile | 4,118 cycles | 4,118 cycles: 3.74 us a tile and 7.86 ms a frame at 1.1 GHz | 4,118 cycles | bench workload run |
-| RTL against the model | bit for bit | 12 bench runs pass, RTL and both netlists | the same | the same, gated netlists included | sign-off bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 98.8%; 93% and 90% (seed 5 fails, see below) | the same | the same | sign-off |
-| Size | about 50,000 placed cells, 8 SRAMs; at most 56,500 placed (from 1.1) | 51,345 synthesized, 56,117 placed | 51,345 synthesized, 55,110 placed | 49,997 synthesized (346 clock gates from synthesis), 53,852 placed | sign-off |
-| Hold cells | about 1,100 (plan), at most 1,500 (from 1.1) | 1,028 | 1,364 | 1,300 | census |
-| Cell area, power | below release 1.0 in release 1.1 | 9,585.3 um2, 81.5 mW | 9,508.3 um2, 87.3 mW at 1.1 GHz | 9,359.3 um2, 84.7 mW at 1.1 GHz | sign-off |
-| Power, the logic's share (power less the SRAMs) at 1.1 GHz | at most 34.5 mW in release 1.3 | - | 38.07 mW | 35.39 mW, target missed (open, see below) | sign-off power; `make power-report` |
-| Power by kind at 1.1 GHz | measured | - | SRAMs 49.24, flop clock pins 15.34, flop data 6.38, tree 6.96, gates 0.01, hold cells 0.18, other logic 9.20 mW | SRAMs 49.30, flop clock pins 12.83, flop data 6.65, tree 6.56, gates 0.18, hold cells 0.10, other logic 9.09 mW | `make power-report` |
-| Power over the steady tiles at 1.1 GHz | before and after | - | 94.05 mW, logic 44.68 mW | 91.23 mW, logic 41.80 mW | `make power-steady` |
-| Power at 1.0 GHz | measured in release 1.3 | not measured | not measured | 79.32 mW, logic 32.21 mW | `make bin-1000` |
-| Clock gates | test enable `scan_en`, gating checks met | 3, in the RTL | 3, in the RTL | 349 (346 from synthesis), worst enable +290.9 ps setup at SS, +48.3 ps hold at FF | sign-off slack; path report |
-| Die area | at most 40,200 um2 | 40,190 um2, fixed outline 400.14 x 100.44 um | 40,190 um2, the same outline | 40,190 um2, the same outline | sign-off goal, floorplan check |
-| Outline | about 4:1, 54% at the start | 54.0% at the floorplan, 55.2% routed | 54.0% at the floorplan, 55.0% routed | 54.0% at the floorplan, 54.6% routed | floorplan check, sign-off |
+| Register fanout after placement | at most 24 sinks | worst 20 | worst 21 | worst 21 | own check, fanout |
+| Final netlist against the RTL | proved | EQUIVALENT, 18.2 s | EQUIVALENT with the gating hints, 23.8 s | EQUIVALENT with the gating hints, 23.0 s | final proof in `make signoff` |
+| New RTL against the frozen RTL | tried with a budget (1.4) | - | - | undecided within 1,800 s and 2,300 s (open) | `make seq-equiv` |
+| SLVT share | at most 25% of cells | 0.91% (504 cells, 4.5 uW of 22.4 uW cell leakage at TT) | 1.31% (706 cells, 5.9 uW of 24.2 uW cell leakage at TT) | 1.64% (910 cells, 8.3 uW of 27.1 uW cell leakage at TT) | own check, Vt share; `make vt-report` |
+| Static IR drop, each SRAM at its view's power plus the 3 mW assumed | at most 3% per rail | 1.33% (9.3 mV), fed at the M9 pins | 1.16% (8.1 mV), fed at the M9 pins | 1.20% (8.4 mV), fed at the M9 pins | sign-off |
+| Tile rate | at most 4,200 cycles a tile | 4,118 cycles: 3.74 us a tile and 7.86 ms a frame at 1.1 GHz | 4,118 cycles | 4,118 cycles | bench workload run |
+| RTL against the model | bit for bit | 12 bench runs pass, RTL and both netlists | the same, gated netlists included | the same, with the assertions on the held registers | sign-off bench, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 98.8%; 93% and 90% (seed 5 fails, see below) | the same | 99.4% and 98.9%; 93% and 90% (seed 5 fails, see below) | sign-off; seeds 1 to 6 in the run record |
+| Size | about 50,000 placed cells, 8 SRAMs; at most 56,500 placed (from 1.1) | 51,345 synthesized, 55,110 placed | 49,997 synthesized (346 clock gates from synthesis), 53,852 placed | 50,107 synthesized (684 clock gates from synthesis), 55,400 placed | sign-off |
+| Hold cells | about 1,100 (plan), at most 1,500 (from 1.1) | 1,364 | 1,300 | 1,445 | census |
+| Cell area, power | below release 1.0 in release 1.1 | 9,508.3 um2, 87.3 mW at 1.1 GHz | 9,359.3 um2, 84.7 mW at 1.1 GHz | 9,574.1 um2, 82.8 mW at 1.1 GHz | sign-off |
+| Power, the logic's share (power less the SRAMs) at 1.1 GHz | at most 34.5 mW from release 1.3 | 38.07 mW | 35.39 mW, target missed | 33.44 mW, target met | sign-off power; `make power-report` |
+| Power by kind at 1.1 GHz | measured | SRAMs 49.24, flop clock pins 15.34, flop data 6.38, tree 6.96, gates 0.01, hold cells 0.18, other logic 9.20 mW | SRAMs 49.30, flop clock pins 12.83, flop data 6.65, tree 6.56, gates 0.18, hold cells 0.10, other logic 9.09 mW | SRAMs 49.36, flop clock pins 10.86, flop data 5.77, tree 7.62, gates 0.63, hold cells 0.11, other logic 8.45 mW | `make power-report` |
+| Power over the steady tiles at 1.1 GHz | before and after | 94.05 mW, logic 44.68 mW | 91.23 mW, logic 41.80 mW | 89.29 mW, logic 39.79 mW | `make power-steady` |
+| Power at 1.0 GHz | measured from release 1.3 | not measured | 79.32 mW, logic 32.21 mW | 77.60 mW, logic 30.43 mW | `make bin-1000` |
+| Clock gates | test enable `scan_en`, gating checks met | 3, in the RTL | 349 (346 from synthesis), worst enable +290.9 ps setup at SS, +48.3 ps hold at FF | 687 (684 from synthesis), worst enable +113.6 ps setup at SS, +46.0 ps hold at FF | sign-off slack; path report |
+| Die area | at most 40,200 um2 | 40,190 um2, the same outline | 40,190 um2, the same outline | 40,190 um2, the same outline | sign-off goal, floorplan check |
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 81.6% (b1), 81.1% (a2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2) | global-route map, `make congestion-report` |
-| DRC, LVS | clean | 0 markers beyond stock rules in four draws (204 of 451 windows), LVS clean | the same in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
+| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2) | not measured: 89.2% (a2), 85.7% (b1) in an estimate that did not converge (open, see below) | global-route map, `make congestion-report` |
+| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in the sign-off's draw (91 of 451 windows), LVS clean; more draws in the run record | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
-- The power target of release 1.3 is missed: the logic's share is 35.39 mW at 1.1 GHz against the
-  34.5 mW asked (38.07 mW in release 1.2), after three kinds of attempt, each run to a routed layout
-  and the sign-off's power (run record *Power recovery at 1.1 GHz*). Gating by synthesis took 2.47
-  mW, nearly all that the enable flops outside the port registers offered. Pricing power in
-  placement and the repairs took 0.21 mW more, and heavier prices, a vectorless power test, a
-  looser tree slew and smaller cells off the critical paths gained at most 0.03 mW and cost setup
-  or hold cells. What is left in the clock sits on flops that the frozen RTL gives no enable
-  (`buffers.sram_data` alone draws 1.24 mW at its clock pins), on the port registers kept ungated
-  for their hold, and on the tree's switching into the flops' clock pins. It is a target of this
-  release, not a limit of the sign-off, so the sign-off passes and no `signoff/pending` list is
-  needed.
+- M6 over the lane-side macros is not measured on release 1.4. The figure comes from a second global
+  route of the placement in the viewer that draws the congestion pictures. On this layout that
+  router was still removing overflow after 25 minutes, so it now stops after five rounds, and its
+  map then reads 89.2% over `a2` and 85.7% over `b1`, against about 82% asked. The flow's own
+  global route ended with 303 gcell edges over their adjusted capacity (58 in release 1.3), all
+  with free tracks, and detailed routing ended with no marker, but neither gives the mean use over
+  the macros. The 338 new clock gates of the tile buffers and their enables sit in the channels and
+  add wires there (run record *RTL load enables at 1.1 GHz*).
+- The sequential proof of the release 1.4 RTL against the frozen RTL of `5cca401` (`make
+  seq-equiv`) ended undecided within 1,800 s and 2,300 s, while the same harness proves the release
+  1.3 RTL equal in 518 s. The new RTL rests on the locked testbench with the assertions on every
+  held register, the mutant draws, and the proofs of each netlist against it.
 - No sign-off item is open.
 - DRC runs on 91 of the die's 451 windows a run, drawn by the sign-off command with a weight on
-  signal wires. Ten draws on release 1.0 together reached 263 windows (58.3%), four draws on
-  release 1.1 reached 204 (45.2%) and three on release 1.2 reached 178 (39.5%), every one of the
-  lane region's and few over the SRAM clusters and the end regions, which hold few signal wires and
-  are drawn rarely. Five draws on release 1.3's new layout reached 216 (47.9%). No draw found a
-  marker beyond the stock rules, but DRC over the whole die stays open (run record *DRC and mutant
-  draws*).
-- Hold at FF is +13.9 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
+  signal wires. Earlier releases' draws together reached 263 windows (release 1.0), 204 (1.1), 178
+  (1.2) and 216 (1.3), every one of the lane region's and few over the SRAM clusters and the end
+  regions. No draw found a marker beyond the stock rules, but DRC over the whole die stays open
+  (run record *DRC and mutant draws*).
+- Hold at FF is +14.1 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
-- The sign-off's rtl check rests on random cycles for 1,376 of 45,439 compare points in the lanes'
+- The sign-off's rtl check rests on random cycles for 1,374 of 45,481 compare points in the lanes'
   datapath, as its note says. The final netlist is also proved equal to the RTL in full by the
   equivalence tool, with `scan_en` low and the synthesis run's gating hints.
 - IR drop was fed over the block's own M9 pins. The drop at chip level depends on the bumps, and the
   top and the block share the 3% budget.
-- The routed design holds 1,300 hold cells, within the 1,500 asked but more than release 1.1's
-  1,028. Register inputs take 654 of them, scan links 645. How much the tree, the placement and the
-  margins each add was not measured apart.
-- Some mutants survive in every draw. Each was read against the RTL, those of seeds 4 and 6 also
-  by runs that compared the mutant's ports with the design's, and none can change an output (the
-  reasons are in
-  [tb/README.rst](tb/README.rst)). The draw with seed 5 fails the control bar at 13 of 20, because
-  seven of its control mutants are loads of the lanes' configuration copy, which no input can show;
-  it stays a listed miss. Seeds 1 and 2 meet the control bar with no mutant to spare.
+- Some mutants survive in every draw. Each was read against the RTL, and none can change an output
+  (the reasons are in [tb/README.rst](tb/README.rst)). The draw with seed 5 fails the control bar at
+  13 of 20, because most of its control mutants are loads of the lanes' configuration copy, which
+  no input can show; it stays a listed miss. Seed 2 meets the control bar with no mutant to spare.
+- The SLVT thresholds were derived again on release 1.4: the packer's input ends from `out_ready`
+  lose up to 22.8 ps from the tree stage to the sign-off, more than the 9.6 ps from which the 20 ps
+  threshold was set, and the lane ends all gain. The loss comes after the tree with the mean clock
+  arrival from which the port budgets count, and the ECO repairs those ends on the routed database,
+  where the flow reads them within 0.9 ps of the sign-off, so the thresholds stand.
+
+## Release 1.4
+
+Release 1.4 lowers the power of the 1.1 GHz grade with load enables in the RTL, on the locked
+testbench, the fixed outline and the flow of release 1.3, with three changes to the flow: each SRAM's
+clock feed also keeps the hold of the registers that take its read data, the tree's skew is bounded
+at 10 ps, and the ECO repairs setup to 10 ps (run record *RTL load enables at 1.1 GHz*). The block
+holds 687 clock gates, 684 of them from synthesis, each with `scan_en` on its test enable. The
+ports, the latency, the tile rate and the views are as in release 1.3, and the top sets its clock
+to 909 ps or 1,000 ps for the bin. The [integration notes](doc/integration.rst) give the power of
+both bins by kind and the insertion of the gated branches.
+
+Release 1.4 is the commit that adds this section, the recorded figures and the documents to
+`d8658bd`; the run record *RTL load enables at 1.1 GHz* names it and its release run.
+
+Releases 1.1, 1.2 and 1.3 stay buildable from their commits: in a clean clone, `git checkout
+73290a8`, `git checkout 0c1fc50` or `git checkout d22e57b` and `make signoff` rebuild them with their
+own RTL, flow, constraints and `runs/signoff.csv`. The locked limits, testbench and test cases
+committed at each equal those of release 1.4, so the sign-off's comparison with the lock holds for
+them too. Releases 1.1 and 1.2 were rebuilt so on the day of release 1.3 (run record *Release 1.3*),
+and release 1.3's own release run was made on a clean checkout of `d22e57b`.
 
 ## Release 1.3
 
@@ -117,15 +137,8 @@ timing and power at 1.0 GHz passing after it (release-5, run record *Release 1.3
 census, reports and views equal those of the recording run in the table above. Four more DRC draws
 on its layout brought the windows checked to 216 of 451, with no marker beyond the stock rules.
 
-Releases 1.1 and 1.2 stay buildable from their commits: in a clean clone, `git checkout 73290a8` or
-`git checkout 0c1fc50` and `make signoff` rebuild them with their own flow, constraints and
-`runs/signoff.csv`. The locked limits, testbench and test cases committed at both equal those of
-release 1.3, so the sign-off's comparison with the lock holds for them too. Done so on the day of
-release 1.3, each clean checkout's `make signoff` ended in **SIGNOFF PASS** (29 checks passed, the
-figures compared with its own `runs/signoff.csv`) with every own check and the final proof passing:
-`73290a8` with release 1.1's figures (setup +38.5 ps at 1.0 GHz, hold +15.4 ps, 81.5 mW) and
-`0c1fc50` with release 1.2's (setup +28.8 ps at 909 ps and +119.8 ps at 1.0 GHz, hold +13.4 ps,
-87.3 mW) (run record *Release 1.3*).
+Releases 1.1 and 1.2 were rebuilt from their commits on the day of release 1.3, each ending in
+**SIGNOFF PASS** with its own figures (run record *Release 1.3*).
 
 ## Release 1.2
 
@@ -214,3 +227,5 @@ ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 | `make vt-report congestion-report` | cells and TT leakage by threshold voltage, SLVT cells by unit and hold at the ends they feed; mean M6 congestion over each SRAM |
 | `make census hold-shift` | cells added by the layout flow by kind, stage and load; hold slack from placement to routing and from the flow to the sign-off |
 | `make equiv-final` | proof of the final netlist against the RTL |
+| `make setup-stages load-use` | the sign-off's worst setup ends timed at the tree stage and on the final database; loads, uses and changes of register groups over the workload, priced with the sign-off's power run |
+| `make seq-equiv` | sequential proof of the RTL against the frozen RTL of `5cca401` from reset, with a 1,800 s budget (ends undecided on release 1.4) |
