@@ -209,6 +209,12 @@ $(BUILD_DIR)/reports/congestion_m6.txt: $(BUILD_DIR)/images/congestion.png $(BUI
 	mv $@.new $@
 	cat $@
 
+# M6 use of the detailed routes over each SRAM, from the routed DEF
+.PHONY: m6-routed
+m6-routed: $(BUILD_DIR)/final.def scripts/macro_m6_routed.py
+	$(PYTHON) scripts/macro_m6_routed.py $(BUILD_DIR)/final.def --master fakeram_256x128 \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
 # Cells and leakage at TT by threshold voltage, SLVT cells by unit, and hold at FF on the ends that SLVT
 # cells feed, beside those of another layout's hold-shift run if HOLD_BEFORE names its hold_final.txt
 .PHONY: vt-report
