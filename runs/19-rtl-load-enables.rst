@@ -343,6 +343,7 @@ SLVT cells               706 (1.31%)             910 (1.64%)             25%
 port skew                36.7 ps                 18.7 ps                 45.45 ps
 IR drop                  1.16%                   1.20%                   3%
 M6 over b1, a2           79.5%, 80.5%            not measured            about 82%
+M6 routed, b1 and a2     52.0%, 53.7%            53.6%, 55.9%            -
 final proof              23.8 s                  23.0 s                  600 s
 =======================  ======================  ======================  ==================
 
@@ -350,7 +351,17 @@ The M6 figures of record-8 come from the congestion pictures' own route, which n
 rounds and reads 85.7% over ``b1`` and 89.2% over ``a2``. That map had not converged, so it is no
 measure of the routed design. The flow's global route ended with 303 gcell edges over their
 adjusted capacity, against 58 in release 1.3, all with free tracks, and detailed routing ended with
-no marker. The M6 target stays open.
+no marker. ``make m6-routed`` (``scripts/macro_m6_routed.py``, seen failing on a DEF cut before its
+macros) reads the detailed routes instead, as M6 wire length over each macro against all of its
+1,312 tracks::
+
+    macro              release 1.3 (record-6)   release 1.4 (record-8)
+    buffers.b1.macro   52.0%                    53.6%
+    buffers.a2.macro   53.7%                    55.9%
+
+So the lane-side macros carry 3% (``b1``) and 4% (``a2``) more M6 wire, about 82% and 84% on the
+map's scale of release 1.3. The extra wires are the enables and gated clocks of the 338 new gates
+in the channels. The M6 target stays open, because its own measure could not be made.
 
 What was not run
 ----------------
@@ -359,3 +370,34 @@ The sequential proof stays undecided. Seeds 1 to 6 of the mutant check ran on a1
 but not on the later commits, which change no RTL. The hold shift report on record-8 reads the
 flow's hold at most 5.9 ps better than the sign-off's on register ends (p99.9 3.1 ps), so the ECO's
 14 ps margin stands.
+
+Release run (release-6)
+-----------------------
+
+``make signoff`` ran on a fresh clone of 7b2494c beside the project's folder, with the release bars,
+an empty build folder, an empty ``HOME`` and 8 threads for the layout steps. It took 56 minutes,
+with two DRC draws on the recording run's layout beside it. The verdict was::
+
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_tile_cycles=4118 synth_cells=50107 die_area_um2=40190 core_area_um2=38046
+      cell_area_um2=9574.1 wire_length_um=5.604e+05 power_mw=82.798 period_ns=0.909
+      setup_slack_ns=0.01655 hold_slack_ns=0.014133 timed_endpoints=78178 exceptions=5
+
+Every own check, report, the final proof (EQUIVALENT in 28.0 s), the steady-tile power, the timing
+and power at 1.0 GHz and the setup stages passed after it. The clock, path, census, Vt, power,
+hold-shift, congestion, setup-stage, setup-budget and view-port reports are equal byte for byte to
+record-8's, and so are the views but for the GDS, whose records differ only in the time stamps of
+the library and its 209 structures.
+
+DRC draws
+---------
+
+Besides the sign-off's own draw, ``signoff run --only drc --seed N`` drew seeds 1 and 2 on
+record-8's layout. ``scripts/drc_windows.py`` tallies them::
+
+    softshell_dce_full: 91 windows, 91 new, 91 of 451 so far, 0 markers beyond the stock rules
+    drc_seed1: 91 windows, 49 new, 140 of 451 so far, 0 markers beyond the stock rules
+    drc_seed2: 91 windows, 31 new, 171 of 451 so far, 0 markers beyond the stock rules
+
+As before, the draws fall mostly in the lane region, and the SRAM clusters and end regions stay
+mostly undrawn. DRC over the whole die stays open.

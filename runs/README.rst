@@ -77,6 +77,8 @@ trial-3         e56dc12  sign-off, 33.22 mW      +30.5     0       +14.3     0  
 record-7        e56dc12  sign-off, PASS; own     +30.5     0       +14.3     0         0      9,622   RTL load enables at 1.1 GHz
                          fanout check failed
 record-8        d8658bd  sign-off, PASS          +16.6     0       +14.1     0         0      9,574   RTL load enables at 1.1 GHz
+release-6       7b2494c  release, PASS           +16.6     0       +14.1     0         0      9,574   RTL load enables at 1.1 GHz
+draws-5         d8658bd  DRC draws               -         -       -         -         0      -       RTL load enables at 1.1 GHz
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

@@ -59,19 +59,20 @@ on the SRAM's typical-only timing and power views are estimates.
 | Die area | at most 40,200 um2 | 40,190 um2, the same outline | 40,190 um2, the same outline | 40,190 um2, the same outline | sign-off goal, floorplan check |
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2) | not measured: 89.2% (a2), 85.7% (b1) in an estimate that did not converge (open, see below) | global-route map, `make congestion-report` |
-| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in the sign-off's draw (91 of 451 windows), LVS clean; more draws in the run record | sign-off, DRC draws in runs/ |
+| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | global-route map, `make congestion-report`; routed, `make m6-routed` |
+| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in three draws (171 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
-- M6 over the lane-side macros is not measured on release 1.4. The figure comes from a second global
-  route of the placement in the viewer that draws the congestion pictures. On this layout that
-  router was still removing overflow after 25 minutes, so it now stops after five rounds, and its
-  map then reads 89.2% over `a2` and 85.7% over `b1`, against about 82% asked. The flow's own
-  global route ended with 303 gcell edges over their adjusted capacity (58 in release 1.3), all
-  with free tracks, and detailed routing ended with no marker, but neither gives the mean use over
-  the macros. The 338 new clock gates of the tile buffers and their enables sit in the channels and
-  add wires there (run record *RTL load enables at 1.1 GHz*).
+- M6 over the lane-side macros is not measured on release 1.4 as the target asks. The figure comes
+  from a second global route of the placement in the viewer that draws the congestion pictures. On
+  this layout that router was still removing overflow after 25 minutes, so it now stops after five
+  rounds, and its map then reads 89.2% over `a2` and 85.7% over `b1`, against about 82% asked. The
+  detailed routes (`make m6-routed`) use 55.9% of the M6 tracks over `a2` and 53.6% over `b1`,
+  against 53.7% and 52.0% in release 1.3, so by the routed wires `a2` carries 4% and `b1` 3% more.
+  Scaled to the map's figures of release 1.3 that is about 84% and 82%. The flow's own global route
+  ended with 303 gcell edges over their adjusted capacity (58 in release 1.3), all with free tracks,
+  and detailed routing ended with no marker (run record *RTL load enables at 1.1 GHz*).
 - The sequential proof of the release 1.4 RTL against the frozen RTL of `5cca401` (`make
   seq-equiv`) ended undecided within 1,800 s and 2,300 s, while the same harness proves the release
   1.3 RTL equal in 518 s. The new RTL rests on the locked testbench with the assertions on every
@@ -79,8 +80,8 @@ What is open or qualified:
 - No sign-off item is open.
 - DRC runs on 91 of the die's 451 windows a run, drawn by the sign-off command with a weight on
   signal wires. Earlier releases' draws together reached 263 windows (release 1.0), 204 (1.1), 178
-  (1.2) and 216 (1.3), every one of the lane region's and few over the SRAM clusters and the end
-  regions. No draw found a marker beyond the stock rules, but DRC over the whole die stays open
+  (1.2) and 216 (1.3), and three on release 1.4's layout 171 (37.9%), every one of the lane
+  region's and few over the SRAM clusters and the end regions. No draw found a marker beyond the stock rules, but DRC over the whole die stays open
   (run record *DRC and mutant draws*).
 - Hold at FF is +14.1 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
@@ -110,8 +111,14 @@ ports, the latency, the tile rate and the views are as in release 1.3, and the t
 to 909 ps or 1,000 ps for the bin. The [integration notes](doc/integration.rst) give the power of
 both bins by kind and the insertion of the gated branches.
 
-Release 1.4 is the commit that adds this section, the recorded figures and the documents to
-`d8658bd`; the run record *RTL load enables at 1.1 GHz* names it and its release run.
+Release 1.4 is commit `7b2494c`, which adds the recorded figures and documents to `d8658bd`. Its
+`make signoff` on a clean checkout ran the sign-off command with the release bars (`--release`,
+nothing open), compared the figures with `runs/signoff.csv`, and ended in **SIGNOFF PASS** (29
+checks passed), with every own check, report, the final proof, the steady-tile power and the timing
+and power at 1.0 GHz passing after it (release-6, run record *RTL load enables at 1.1 GHz*). Its
+figures and reports equal those of the recording run in the table above, and its views too but for
+the GDS's time stamps. Two more DRC draws on its layout brought the windows checked to 171 of 451,
+with no marker beyond the stock rules.
 
 Releases 1.1, 1.2 and 1.3 stay buildable from their commits: in a clean clone, `git checkout
 73290a8`, `git checkout 0c1fc50` or `git checkout d22e57b` and `make signoff` rebuild them with their
