@@ -244,8 +244,9 @@ The bound was taken (trial-3): it also raised setup at sign-off from +7.7 to +30
 tree no longer trades the lanes' setup for skew, and it cost 88 tree buffers and 0.59 mW. What is
 left is mostly direct transfers between registers with little logic between them, the gather's lane
 inputs into the lanes' first stage (270 cells) and ``current`` into the lane inputs (106), whose
-clock-to-output at FF hardly exceeds the hold time plus the 20 ps margin. The target of 1,500 hold
-cells stays missed and open.
+clock-to-output at FF hardly exceeds the hold time plus the 20 ps margin. On trial-3 the target of
+1,500 hold cells was still missed by 55. The RTL of e7bfc65 (section *Fanout*) synthesized to 468
+cells fewer, and its layout with the same flow came to 1,445 hold cells, under the target.
 
 Fanout
 ------

@@ -23,7 +23,7 @@ load enables in the RTL, where the power measurement of release 1.3 showed loads
 and synthesis turns them into clock gates as before (run record *RTL load enables at 1.1 GHz*). The
 RTL is frozen again at commit `e7bfc65`; releases 1.0 to 1.3 were built from the RTL frozen at
 `5cca401`. The logic's share of the power at 1.1 GHz fell from 35.39 to 33.44 mW, which meets the
-34.5 mW asked since release 1.3. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+34.5 mW that release 1.3 missed. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
 commit `d8658bd` ended in **SIGNOFF PASS** (28 checks passed, none failed, the goals included), and
 the project's own checks, the reports, the proof of the final netlist, the steady-tile power and the
 sign-off's timing and power of the same layout at 1.0 GHz passed after it (record-8 in
