@@ -393,12 +393,14 @@ the library and its 209 structures.
 DRC draws
 ---------
 
-Besides the sign-off's own draw, ``signoff run --only drc --seed N`` drew seeds 1 and 2 on
+Besides the sign-off's own draw, ``signoff run --only drc --seed N`` drew seeds 1 to 4 on
 record-8's layout. ``scripts/drc_windows.py`` tallies them::
 
     softshell_dce_full: 91 windows, 91 new, 91 of 451 so far, 0 markers beyond the stock rules
     drc_seed1: 91 windows, 49 new, 140 of 451 so far, 0 markers beyond the stock rules
     drc_seed2: 91 windows, 31 new, 171 of 451 so far, 0 markers beyond the stock rules
+    drc_seed3: 91 windows, 19 new, 190 of 451 so far, 0 markers beyond the stock rules
+    drc_seed4: 91 windows, 16 new, 206 of 451 so far, 0 markers beyond the stock rules
 
 As before, the draws fall mostly in the lane region, and the SRAM clusters and end regions stay
 mostly undrawn. DRC over the whole die stays open.

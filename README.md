@@ -60,7 +60,7 @@ on the SRAM's typical-only timing and power views are estimates.
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | global-route map, `make congestion-report`; routed, `make m6-routed` |
-| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in three draws (171 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -80,7 +80,7 @@ What is open or qualified:
 - No sign-off item is open.
 - DRC runs on 91 of the die's 451 windows a run, drawn by the sign-off command with a weight on
   signal wires. Earlier releases' draws together reached 263 windows (release 1.0), 204 (1.1), 178
-  (1.2) and 216 (1.3), and three on release 1.4's layout 171 (37.9%), every one of the lane
+  (1.2) and 216 (1.3), and five on release 1.4's layout 206 (45.7%), every one of the lane
   region's and few over the SRAM clusters and the end regions. No draw found a marker beyond the stock rules, but DRC over the whole die stays open
   (run record *DRC and mutant draws*).
 - Hold at FF is +14.1 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
@@ -117,7 +117,7 @@ nothing open), compared the figures with `runs/signoff.csv`, and ended in **SIGN
 checks passed), with every own check, report, the final proof, the steady-tile power and the timing
 and power at 1.0 GHz passing after it (release-6, run record *RTL load enables at 1.1 GHz*). Its
 figures and reports equal those of the recording run in the table above, and its views too but for
-the GDS's time stamps. Two more DRC draws on its layout brought the windows checked to 171 of 451,
+the GDS's time stamps. Four more DRC draws on its layout brought the windows checked to 206 of 451,
 with no marker beyond the stock rules.
 
 Releases 1.1, 1.2 and 1.3 stay buildable from their commits: in a clean clone, `git checkout
