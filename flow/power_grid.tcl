@@ -8,7 +8,14 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_end_offset
+# The mesh's M5 pairs are cut over each macro and its halo, as are the rails, so a row segment beside a
+# macro is fed only by a pair above it. The first pair of the mesh stands in the west end strip, and the
+# east end strip gets one placed from the east end of the core.
+set m5_pair_width [expr {2 * $m5_width + 0.072}]
+set east_pair_offset [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] - $m5_end_offset - $m5_pair_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $east_pair_offset \
+    -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.224 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset 4.0
@@ -29,3 +36,37 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Straps over every row segment
+# Each row segment needs an M5 strap of each supply within its length and reaching its rails, or they are
+# left floating.
+set m5_shapes {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            dict lappend m5_shapes $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+set bare_rows {}
+set row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr row_count
+    foreach net_name {VDD VSS} {
+        set fed 0
+        foreach shape [dict get $m5_shapes $net_name] {
+            lassign $shape lx ly ux uy
+            if {$lx >= [$box xMin] && $ux <= [$box xMax] && $ly <= [$box yMax] && $uy >= [$box yMin]} {
+                set fed 1
+                break
+            }
+        }
+        if {!$fed} { lappend bare_rows "[$row getName] ($net_name)" }
+    }
+}
+if {[llength $bare_rows]} {
+    error "power grid: [llength $bare_rows] row segments have no M5 strap above them, such as [lrange $bare_rows 0 3]"
+}
+puts "power grid: each of $row_count row segments has M5 straps of both supplies above it"

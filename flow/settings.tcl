@@ -8,19 +8,21 @@ set tap_master TAPCELL_ASAP7_75t_R
 set macro_master fakeram_256x128
 
 # Floorplan
-# The outline was fixed at RTL freeze, from 54% utilization of the frozen netlist.
-set target_utilization 0.54
-set core_length 395.82
+# Release 1.5 keeps the height, the channels and the lane region, and cuts each end region from 24 um to
+# what its port buffers and the clock root need, 2 um of rows beside the halo. The core is 6,590 sites,
+# the die 36,177 um2, and the netlist fills about 60% of the core.
+set target_utilization 0.60
+set core_length 355.86
 set core_height 96.12
 set core_margin_x 2.16
 # On the 0.27 um row grid and the 48 nm M4 track grid, so the macros' pins, flush south, lie on tracks
 set core_margin_y 2.16
-set die_length 400.14
+set die_length 360.18
 set die_height 100.44
 set tap_distance 25.0
 set macro_halo 2.0
 set bank_channel 16.0
-set end_region 24.0
+set end_region 4.0
 set pin_layer M4
 set west_ports {clk rst_n in_valid in_ready in_data[*] scan_en scan_in[*]}
 set east_ports {out_valid out_ready out_data[*] out_first out_last scan_out[*]}
@@ -36,6 +38,9 @@ set route_adjustment 0.25
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+# Each end strip gets a pair of its own this far inside its end of the core, since the mesh's pairs over
+# the macros and their halos are cut.
+set m5_end_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
