@@ -22,6 +22,7 @@ FAMILIES = {
     "clkbuf": "clock",
     "sram_clock_driver": "clock",
     "sram_lead": "clock",
+    "input_clock_driver": "clock",
 }
 
 LOAD_ORDER = ["sram", "port", "scan_si", "scan_enable", "register_d", "clock_gate",
@@ -209,7 +210,7 @@ def main():
             continue
         stage = next((name for name, names in stages if inst in names), "final")
         kinds = end_kinds(inst, family, {inst})
-        if family in ("clkbuf", "sram_clock_driver", "sram_lead"):
+        if FAMILIES[family] == "clock":
             kind = "clock"
         else:
             kind = next((item for item in LOAD_ORDER if item in kinds), "none")
@@ -233,6 +234,36 @@ def main():
             totals[key][2] += power
     for kind, (count, area, power) in sorted(totals.items()):
         print(f"{kind:<11} {'total':<8} {'':<12} {count:6d} {area:9.1f} {power:10.1f}")
+
+    # Hold cells on the input ports' paths, found by walking back through port and hold buffers
+    driver_of = {}
+    input_net = {}
+    port_of = {}
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_of[name] = pin
+            elif pin in output_pins:
+                driver_of[name] = inst
+            elif pin == "A":
+                input_net[inst] = name
+    inputs = defaultdict(int)
+    for inst in final:
+        if family_of(inst) != "hold":
+            continue
+        current = inst
+        for _ in range(32):
+            net = input_net.get(current)
+            if net is None:
+                break
+            if net in port_of and net not in driver_of:
+                stage = next((name for name, names in stages if inst in names), "final")
+                inputs[(re.sub(r"\[\d+\]", "", port_of[net]), stage)] += 1
+                break
+            current = driver_of.get(net)
+            if current is None or family_of(current) not in ("hold", "input"):
+                break
+    print("hold cells on input port paths: " + (", ".join(f"{port} {count} ({stage})" for (port, stage), count in sorted(inputs.items())) or "none"))
 
 
 if __name__ == "__main__":
