@@ -253,6 +253,96 @@ report_stage 4_cts_built
 report_clock_skew
 report_clock_latency
 
+# Input registers clocked early
+# With 4 um end regions the wires from the west pins to the loader's input registers are about 20 um
+# shorter than in release 1.4, and in_data needed 91 hold cells in place of 56. The registers that take
+# in_data and in_valid are moved from their leaves to buffers of their own, each fed from the nearest tree
+# net that clears their hold at FF without repair while they stay within the port-register bound of the
+# mean clock arrival and their own setup keeps its floor.
+set input_buffer BUFx4_ASAP7_75t_L
+set mean_sum 0.0
+set mean_count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set mean_sum [expr {$mean_sum + [arrival_ff $pin]}]
+    incr mean_count
+}
+set mean_ff [expr {$mean_sum / $mean_count}]
+set input_groups {}
+foreach end [get_fanout -from [get_ports {in_data* in_valid}] -endpoints_only] {
+    set register [[sta::sta_to_db_pin $end] getInst]
+    if {[[$register getMaster] isBlock]} continue
+    dict lappend input_groups [[[$register findITerm CLK] getNet] getName] $register
+}
+set input_count 0
+dict for {leaf registers} $input_groups {
+    set registers [lsort -unique $registers]
+    set ends [get_pins -of_objects [get_cells [lmap register $registers { $register getName }]] -filter "direction == input && is_clock == 0"]
+    set fanout_ends [get_fanout -from [get_pins -of_objects [get_cells [lmap register $registers { $register getName }]] -filter "direction == output"] -endpoints_only]
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set setup_floor [expr {min($slvt_slack_tree, [worst_slack $fanout_ends slack_max])}]
+    set leaf_hold [worst_slack $ends slack_min]
+    set hold_floor [expr {min($hold_margin, [worst_slack $fanout_ends slack_min])}]
+    set buffer [odb::dbInst_create $block [$db findMaster $input_buffer] input_clock_driver_$input_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block input_clock_$input_count]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm Y] connect $branch_net
+    set old_feed [$block findNet $leaf]
+    foreach register $registers {
+        [$register findITerm CLK] disconnect
+        [$register findITerm CLK] connect $branch_net
+    }
+    set leaf_arrival [dict get $tree_nets $leaf]
+    set candidates {}
+    dict for {net_name arrival} $tree_nets {
+        if {$arrival >= $leaf_arrival} continue
+        set distance [net_distance $block [$block findNet $net_name] $x $y]
+        if {$distance <= $input_feed_reach * $dbu} { lappend candidates [list $net_name $distance] }
+    }
+    set best {}
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$branch_tries - 1}]] {
+        lassign $candidate net_name distance
+        set feed [$block findNet $net_name]
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+        set hold [worst_slack $ends slack_min]
+        set setup [worst_slack $fanout_ends slack_max]
+        set fanout_hold [worst_slack $fanout_ends slack_min]
+        set offset [expr {[arrival_ff [get_pins [[lindex $registers 0] getName]/CLK]] - $mean_ff}]
+        [$buffer findITerm A] disconnect
+        if {$setup < $setup_floor || $fanout_hold < $hold_floor || abs($offset) > $input_offset_bound} continue
+        if {$best eq "" || $hold > [lindex $best 1]} { set best [list $feed $hold $setup $offset $distance] }
+        if {$hold >= $hold_margin} break
+    }
+    if {$best eq "" || [lindex $best 1] < $leaf_hold + 2.0} {
+        # No tree net within reach gains hold inside the bounds: the registers go back to their leaf.
+        foreach register $registers {
+            [$register findITerm CLK] disconnect
+            [$register findITerm CLK] connect $old_feed
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch_net
+        puts [format "input registers on %s: hold %.1f ps at FF on the leaf, no tree net within reach gains on it" $leaf $leaf_hold]
+        continue
+    }
+    lassign $best feed hold setup offset distance
+    [$buffer findITerm A] connect $feed
+    set_dont_touch [get_cells [$buffer getName]]
+    incr input_count
+    puts [format "input registers on %s: %d on %s fed from %s %.1f um away, hold %.1f ps at FF (%.1f on the leaf), %.1f ps from the mean, setup %.1f ps" \
+        $leaf [llength $registers] [$buffer getName] [$feed getName] [expr {double($distance) / $dbu}] $hold $leaf_hold $offset $setup]
+}
+estimate_parasitics -placement
+
 repair_design
 source flow/vt_swap.tcl
 set masters [swap_to_slvt $slvt_slack_tree]

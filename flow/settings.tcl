@@ -102,3 +102,7 @@ set sram_hold_target [expr {$hold_margin + $route_hold_loss}]
 # it by the 20 ps that the clock report asks at FF on the routed design, with the routing allowance on top.
 set sram_lead_target [expr {20 + $route_hold_loss}]
 set sram_setup_floor 200
+# The loader's input registers may be clocked this much ahead of the mean arrival, well inside the
+# sign-off's port-register bound of 5% of the period.
+set input_offset_bound 30
+set input_feed_reach 40
