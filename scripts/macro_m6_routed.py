@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--master", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layer", default="M6")
+    parser.add_argument("--congestion", help="the flow's global-route congestion report, whose overflowed gcell edges are counted over each macro")
     args = parser.parse_args()
 
     width_um, height_um = macro_size(args.lef, args.master)
@@ -95,11 +96,36 @@ def main():
     tracks = int(height_um * units) // track_step
     print(f"{args.layer} routed over each {args.master}: wire length over the macro against its tracks, "
           f"{tracks} tracks of {track_step / units:.3f} um over {height_um:.1f} um")
-    print(f"{'macro':<24} {'wire_um':>9} {'tracks':>7} {'use_pct':>8}")
+    overflow = {}
+    if args.congestion:
+        edges = 0
+        try:
+            text = open(args.congestion).read()
+        except OSError as error:
+            fail(f"cannot read {args.congestion}: {error.strerror}")
+        for block in text.split("violation type:")[1:]:
+            usage = re.search(r"capacity:(\d+) usage:(\d+)", block)
+            box = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)", block)
+            if not usage or not box:
+                fail(f"{args.congestion}: unread violation: {block.strip()[:80]}")
+            edges += 1
+            low_x, low_y, high_x, high_y = (float(value) * units for value in box.groups())
+            for name, (left, bottom) in macros.items():
+                right = left + width_um * units
+                top = bottom + height_um * units
+                if low_x < right and high_x > left and low_y < top and high_y > bottom:
+                    count, extra = overflow.get(name, (0, 0))
+                    overflow[name] = (count + 1, extra + int(usage.group(2)) - int(usage.group(1)))
+        print(f"{args.congestion}: {edges} overflowed gcell edges in all")
+    print(f"{'macro':<24} {'wire_um':>9} {'tracks':>7} {'use_pct':>8}" + (f" {'ovfl_edges':>10} {'overflow':>8}" if args.congestion else ""))
     for name in sorted(macros):
         length_um = signal_length.get(name, 0) / units
         capacity_um = tracks * width_um
-        print(f"{name:<24} {length_um:>9.1f} {tracks:>7} {100 * length_um / capacity_um:>7.1f}%")
+        line = f"{name:<24} {length_um:>9.1f} {tracks:>7} {100 * length_um / capacity_um:>7.1f}%"
+        if args.congestion:
+            count, extra = overflow.get(name, (0, 0))
+            line += f" {count:>10} {extra:>8}"
+        print(line)
 
 
 if __name__ == "__main__":
