@@ -213,7 +213,12 @@ $(BUILD_DIR)/reports/congestion_m6.txt: $(BUILD_DIR)/images/congestion.png $(BUI
 .PHONY: m6-routed
 m6-routed: $(BUILD_DIR)/final.def scripts/macro_m6_routed.py
 	$(PYTHON) scripts/macro_m6_routed.py $(BUILD_DIR)/final.def --master fakeram_256x128 \
-		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --congestion $(BUILD_DIR)/reports/5_1_congestion.rpt
+
+# Cell area by floorplan region and kind against each region's rows, from the routed DEF
+.PHONY: region-area
+region-area: $(BUILD_DIR)/final.def scripts/region_area.py
+	$(PYTHON) scripts/region_area.py $(BUILD_DIR)/final.def
 
 # Cells and leakage at TT by threshold voltage, SLVT cells by unit, and hold at FF on the ends that SLVT
 # cells feed, beside those of another layout's hold-shift run if HOLD_BEFORE names its hold_final.txt
@@ -345,7 +350,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
-		congestion-report equiv-final tile-window bin-1000 power-steady power-report setup-stages \
+		congestion-report m6-routed region-area equiv-final tile-window bin-1000 power-steady power-report setup-stages \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 
