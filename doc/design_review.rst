@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it. A second review later added DR-12 to DR-14, and the review of the power
 recovery plan of release 1.3 added DR-15 to DR-19, and the review of the RTL power plan of
-release 1.4 added DR-20 to DR-23. Each row gives the failing case, the
+release 1.4 added DR-20 to DR-23, and the review of the area recovery plan of release 1.5 added
+DR-24 to DR-27. Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -195,3 +196,42 @@ fix now in the specification, and the test or run that covers it.
        seeds 1 to 6 before any layout work. A survivor gets a better test where one can exist, or
        stays a listed miss with its reason.
      - The mutant draws in CI and in the release 1.4 record.
+   * - DR-24
+     - The mesh's M5 pairs are cut over each macro and its halo, as are the rails, so a row segment
+       beside a macro is fed only by a pair above it. With 4 um end regions the east strip lies
+       between the pair over ``b3`` (cut) and the next pitch, outside the core, so its 318 row
+       segments below the band reach no strap, and the grid, IR and LVS checks fail.
+     - high
+     - Each end strip gets an M5 pair of its own placed from its end of the core (the west strip
+       holds the mesh's first pair), and the floorplan stage fails when a row segment has no strap
+       of either supply above it.
+     - The floorplan stage's check, seen failing with the east strip's straps taken out (638
+       supplies of 319 row segments); CI's early run; the sign-off's grid, IR and LVS checks.
+   * - DR-25
+     - The hold cells stood at 1,445 against 1,500. The shorter wires from the west pins to the
+       loader take about 7 ps of hold from the ``in_data`` ends, which already sit at the ECO's
+       14 ps, so each padded bit needs about one cell more, about 80 in all.
+     - medium
+     - The input ends' hold is planned with the outline: each leaf of the loader's input
+       registers moves to an earlier feed of the free tree where one within reach gains hold
+       inside the port-register bound, and the hold cells on each input port's path are counted
+       by stage.
+     - The census at the tree stage and of the routed layout, and the sign-off's hold at FF, in
+       the release 1.5 record.
+   * - DR-26
+     - The plan's routed bar of 58% of the M6 tracks over the lane-side macros is looser than the
+       target of about 82% on the global-route map. At release 1.3's ratios 82% is 53.6% routed
+       over ``b1`` and 54.7% over ``a2``, and release 1.4 reads 55.9% over ``a2``.
+     - medium
+     - Bars of 53.6% over ``b1`` and 54.7% over ``a2`` routed, with the flow's own global route's
+       overflow over each macro. The rise of release 1.4 is traced to the nets that cross and
+       attacked at its cause, or M6 stays open with its best figure.
+     - ``make m6-routed`` with the flow's congestion report, in the release 1.5 record. Open for
+       ``a2``.
+   * - DR-27
+     - The floorplan check compares the die with the settings and the specification's goal stays
+       at 40,200 um2, so a later widening of the new 36,177 um2 outline would pass every check.
+     - low
+     - The project's sign-off configuration adds a goal of 36,200 um2 for ``die_area_um2``
+       beside the specification's.
+     - The sign-off's goals in every run.

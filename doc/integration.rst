@@ -53,14 +53,18 @@ Outline and pins
 ----------------
 
 The outline is fixed. A new synthesis or an ECO of the block keeps it, and the placed-design
-check fails if it moves.
+check fails if it moves. Release 1.5 shortened it by 40 um against release 1.4 (400.14 um), with the
+same height, so the top's floorplan must give the block the new length.
 
 =====================  ==================================================
 Item                   Value
 =====================  ==================================================
-die                    400.14 x 100.44 um (40,190 um2)
-core                   395.82 x 96.12 um, 2.16 um margin on every side
+die                    360.18 x 100.44 um (36,177 um2)
+core                   355.86 x 96.12 um, 2.16 um margin on every side
 signal pins            217, on M4
+west pins              141, from y = 0.78 to 99.66 um, at least
+                       0.096 um apart
+east pins              76, from y = 0.97 to 50.60 um
 west edge              ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,
                        ``in_data``, ``scan_en``, ``scan_in``
 east edge              ``out_valid``, ``out_ready``, ``out_data``,
@@ -178,8 +182,8 @@ the check that settles it.
 Power
 -----
 
-The supply pins are the block's M9 straps, 19 for ``VDD`` and 19 for ``VSS``, 1.6 um wide at a
-21.6 um pitch and running north-south over the core. The top grid connects to them from above.
+The supply pins are the block's M9 straps, 17 for ``VDD`` and 17 for ``VSS`` (19 of each before
+release 1.5), 1.6 um wide at a 21.6 um pitch and running north-south over the core. The top grid connects to them from above.
 Under them lie an M8 mesh (1.6 um at 24 um), M7 straps, an M5 and M6 mesh and the M1 and M2 rails,
 with a grid of M5 straps over each SRAM onto its own M4 rails.
 

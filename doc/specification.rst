@@ -283,25 +283,28 @@ Floorplan
 
 The outline is a strip between the ISP guide path to the north and the ToF front end to the
 south, with the input pins on the west edge, the output pins on the east edge and no signal pins
-on the long edges. It was fixed at RTL freeze, and the die and core are settings of the floorplan
-(``flow/settings.tcl``), so a new synthesis or an ECO cannot move an edge. The floorplan script
-prints the utilization that the netlist gives in the fixed core, and the placed-design check fails
-if the die or the core differs from the settings. The die area, 40,190 um2, is under the
-specification's goal of 40,200 um2. The placement figures are those of commit ``1bdeaa6`` (run
-record *Sign-off from a clean checkout*), which the fixed outline reproduces exactly.
+on the long edges. It was fixed at RTL freeze and drawn once more for release 1.5, which took out
+the empty end regions. The die and core are settings of the floorplan (``flow/settings.tcl``), so
+a new synthesis or an ECO cannot move an edge. The floorplan script prints the utilization that the
+netlist gives in the fixed core, and the placed-design check fails if the die or the core differs
+from the settings. The die area, 36,177 um2, is under the specification's goal of 40,200 um2 and
+under the project's own goal of 36,200 um2, which the sign-off configuration adds so that a later
+widening fails. The placement figures are those of commit ``a8bcfc8`` (run record *Area recovery
+at 1.1 GHz*).
 
 =========================================  =========================
 Item                                       Value
 =========================================  =========================
-die (fixed)                                400.14 x 100.44 um
-core (fixed)                               395.82 x 96.12 um
-aspect ratio                               4.12
-synthesized cells                          51,345 (14,753 registers)
-utilization (cells, taps and macros)       54.8% placed
+die (fixed)                                360.18 x 100.44 um
+core (fixed)                               355.86 x 96.12 um
+aspect ratio                               3.70
+synthesized cells                          50,107 (14,767 registers)
+utilization (cells, taps and macros)       59.8% at the floorplan,
+                                           61.2% placed and routed
 bank channels                              16.0 um each
-end regions                                24.0 um each
+end regions                                4.05 um (west), 3.91 um
+                                           (east)
 lane region                                150.0 um
-worst setup slack (SS, ideal clocks)       +33 ps
 =========================================  =========================
 
 Height
@@ -319,35 +322,43 @@ them.
 Length
 ~~~~~~
 
-The length was derived from 54% utilization, counted as standard cells, taps and macros over the
-core area, with every flop counted at the size of the scan flop that replaces it. For the frozen
-netlist (commit ``1bdeaa6``) that is
+Up to release 1.4 the length came from 54% utilization of the frozen netlist, counted as standard
+cells, taps and macros over the core, which gave 395.82 um with 24 um end regions. The routed
+release 1.4 layout showed what those regions held: the 139 west and 76 east port buffers, all
+within 1.3 um (west) and 2.1 um (east) of the core edge, the clock root and 23 hold cells on
+``in_data``, 36 and 28 um2 of cells in 2,100 um2 of rows each. The reset synchronizer had
+already moved into the row band. Since release 1.5 the length is the sum of the regions, each as
+wide as its contents need:
 
-* cells 9,102.7 um2 and macros 11,235.8 um2 (eight of 1,404.5 um2),
-* (9,102.7 + 11,235.8) / (0.54 x 96.12) = 391.8 um without taps,
-* 395.82 um with the taps (one per 25 um in each row and four at the row ends, 0.029 um2 each).
+* west end 4.05 um: the 2 um halo of ``a0`` and 2 um of rows for the input port buffers,
+* each cluster 98.96 um (four macros, two channels and the gap between the back-to-back macros),
+* lane region 149.98 um, as before,
+* east end 3.91 um, the rest of the 6,590 sites of 0.054 um.
 
-After placement, port buffers and repair, the placed area is 20,837 um2, or 54.8% of the core.
+That is 355.86 um, so the die is 360.18 x 100.44 um. The core's aspect of 3.70 stays inside the
+floorplan check's range of 3.5 to 4.5, and the netlist fills 59.8% of the core at the floorplan.
 From west to east the strip is divided as follows.
 
-=============  ========  ==================================================================
-Region         Length    Contents (as placed)
-=============  ========  ==================================================================
-west end       24.0 um   input pins and their buffers, reset synchronizer
-west cluster   99.0 um   banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader
-lane region    150.0 um  window gather, lanes, normalizers, sequencer, snapshots, packer
-east cluster   99.0 um   banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
-east end       24.0 um   output pins and their buffers
-=============  ========  ==================================================================
+=============  ==========  ==================================================================
+Region         Length      Contents (as placed)
+=============  ==========  ==================================================================
+west end       4.05 um     input pins and their buffers
+west cluster   98.96 um    banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader, clock
+                           root, reset synchronizer
+lane region    149.98 um   window gather, lanes, normalizers, sequencer, snapshots, packer
+east cluster   98.96 um    banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
+east end       3.91 um     output pins and their buffers
+=============  ==========  ==================================================================
 
 A cluster is four macros, two channels and a gap of one site or two between the back-to-back macros
-(``b0`` and ``a1``), 4 x 16.72 + 2 x 16 + 0.07 = 98.95 um, because their M4 supply rails need
-24 nm where abutting macros would leave 20 nm. The lane region takes what the length leaves,
-395.82 - 2 x 24 - 2 x 98.95 = 149.9 um. No region constraints are given
-to the placer. It puts the loader into the west cluster's channels and the row band above it, and
-the packer into the east part of the lane region, so the end regions hold little more than the
-port buffers. The configuration snapshots, the staged set and the lanes' table copies all land in
-the lane region.
+(``b0`` and ``a1``), because their M4 supply rails need 24 nm where abutting macros would leave
+20 nm. No region constraints are given to the placer. It puts the loader into the west cluster's
+channels and the row band above it, and the packer into the east part of the lane region. The
+configuration snapshots, the staged set and the lanes' table copies all land in the lane region.
+We tried to keep the lane region's units out of the channels and each bank's logic in its own
+channel, with fences, blockages and moves after global placement (run record *Area recovery at
+1.1 GHz*). None lowered the M6 use over the lane-side macros beyond the routing's own spread, so
+the placer is left free.
 
 Bank channels
 ~~~~~~~~~~~~~
@@ -410,6 +421,16 @@ macro grid drops M5 straps onto its M4 supply rails. Static IR drop must stay wi
 supply on each rail at the workload's power, in which each SRAM counts with 3 mW assumed on top of
 the power of its view (see *Power*).
 
+The mesh's M5 pairs stand every 5.4 um from 0.3 um inside the core's west edge, and like the M1
+and M2 rails they are cut over each macro and its halo. A row segment beside a macro is therefore
+fed only by an M5 pair above it. The west end strip holds the mesh's first pair. The east end
+strip, 1.9 um of rows beyond the halo of ``b3``, lies between the mesh's last pair over ``b3`` and
+the core edge, so it gets a pair of its own, placed 0.3 um inside the core's east edge. Without it
+the grid generator itself added a pair there, but only up to the row band. The floorplan stage
+checks every one of the 2,270 row segments for an M5 strap of each supply within its length and
+fails if one has none. The die now carries 17 VDD and 17 VSS straps on M9, 1.6 um wide every
+21.6 um, where release 1.4 had 19 of each.
+
 Clock tree and scan
 -------------------
 
@@ -444,6 +465,18 @@ drive it and are clocked within 26 ps of it get a clock buffer of their own on t
 delays them by one buffer (26 ps at FF for the 16 registers behind ``a3`` in release 1.2). The clock script prints the input hold, lead and setup of each SRAM, and
 the run record of each release gives them. They rest on the typical-only SRAM view and are
 estimates.
+
+The short end regions of release 1.5 bring the loader's input registers about 20 um nearer the
+west pins, so ``in_data`` loses wire delay and hold. In the first trial of the new outline the hold
+repair behind the tree put 61 cells on ``in_data`` where release 1.4 needed 56, and the ECO 30 more
+where it had needed 1. After the tree is built and the port budgets are read, each leaf that clocks
+registers taking ``in_data`` or ``in_valid`` is tried once: those registers move to a buffer of
+their own fed from a tree net within 40 um, and the move stays only if their worst hold at FF on
+placement wires gains at least 2 ps, their clock stays within 30 ps of the mean arrival (the
+sign-off allows 45 ps), and the paths they launch keep their setup and hold. In release 1.5 five
+of the sixteen leaves moved, 45 registers, between 4.1 ps early and 8.6 ps late against the mean.
+The other leaves have no tree net near them that arrives earlier by more than a buffer adds, so
+their registers keep their leaf and get hold cells as before.
 
 Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
 are dealt into eight horizontal bands of equal count, and each band is chained west to east from

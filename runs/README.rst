@@ -10,7 +10,12 @@ named for grade-5 and grade-7 then took in. The power trials from gate-8 on ran 
 the sign-off's timing and power checks on the routed layout; their stage column gives the logic's
 share of the power at 909 ps, and commit afe99d9 took in the settings of price-2. So does the stage
 column of trial-1 to trial-3, the layouts of the RTL with load enables; trial-1 had the power of
-trial-2, since the ECO of trial-2 only swapped one input buffer's threshold voltage. Area is the standard-cell area without
+trial-2, since the ECO of trial-2 only swapped one input buffer's threshold voltage. The area trials
+of release 1.5 ran in copies of the working tree over the commit given, area-2 to area-4 and area-8
+with placement code that was not kept, and area-6 without commit 7999969; there, WNS "met" means that
+the flow's own timing found no setup miss at 909 ps, and overflow counts the gcell edges that the
+flow's global route left over their adjusted capacity (its congestion report), not over the real
+track capacity as in the other rows. Area is the standard-cell area without
 macros, fill or taps, in um2. Runs route-1 and signoff-1 were made on commit 75cd4f9 with the two
 floorplan changes that commit b7b3256 then took in (macros on the M4 track grid and one site
 between back-to-back macros), because without them detailed routing could not reach the SRAM pins.
@@ -79,6 +84,15 @@ record-7        e56dc12  sign-off, PASS; own     +30.5     0       +14.3     0  
 record-8        d8658bd  sign-off, PASS          +16.6     0       +14.1     0         0      9,574   RTL load enables at 1.1 GHz
 release-6       7b2494c  release, PASS           +16.6     0       +14.1     0         0      9,574   RTL load enables at 1.1 GHz
 draws-5         d8658bd  DRC draws               -         -       -         -         0      -       RTL load enables at 1.1 GHz
+rebuild-3       7b2494c  release 1.4, PASS       +16.6     0       +14.1     0         0      9,574   Area recovery at 1.1 GHz
+area-1          6ed2ef7  ECO, routed, 909        met       0       +14.4     634       0      -       Area recovery at 1.1 GHz
+area-2          6ed2ef7  ECO, routed, 909        met       0       +14.1     1,967     0      -       Area recovery at 1.1 GHz
+area-3          6ed2ef7  ECO, routed, 909        met       0       +14.1     2,529     0      -       Area recovery at 1.1 GHz
+area-4          6ed2ef7  ECO, routed, 909        met       0       +14.9     5,799     0      -       Area recovery at 1.1 GHz
+area-5          7999969  ECO, routed, 909        met       0       +14.3     244       0      -       Area recovery at 1.1 GHz
+area-6          3329ed3  sign-off timing, 909    +23.5     0       +14.1     498       0      -       Area recovery at 1.1 GHz
+area-7          3329ed3  ECO, routed, 909        met       0       +14.3     278       0      -       Area recovery at 1.1 GHz
+area-8          7999969  ECO, routed, 909        met       0       +14.4     1,740     0      -       Area recovery at 1.1 GHz
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
