@@ -7,9 +7,9 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.4, the recording sign-off run of commit
-``d8658bd`` on a clean checkout (record-8), and from the views and reports that the same build
-wrote (run record *RTL load enables at 1.1 GHz*).
+Unless a figure says otherwise, it comes from release 1.5, the recording sign-off run of commit
+``a8bcfc8`` on a clean checkout (record-9), and from the views and reports that the same build
+wrote (run record *Area recovery at 1.1 GHz*).
 
 Speed grades
 ------------
@@ -53,8 +53,9 @@ Outline and pins
 ----------------
 
 The outline is fixed. A new synthesis or an ECO of the block keeps it, and the placed-design
-check fails if it moves. Release 1.5 shortened it by 40 um against release 1.4 (400.14 um), with the
-same height, so the top's floorplan must give the block the new length.
+check fails if it moves. Release 1.5 shortened it by 39.96 um against release 1.4 (400.14 um), with
+the same height, so the top's floorplan must give the block the new length. The LEF view gives
+each pin's place.
 
 =====================  ==================================================
 Item                   Value
@@ -90,19 +91,20 @@ less setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               276.5 ps      168.8 ps
-latest register                 313.0 ps      197.2 ps
-mean over 14,767 registers      290.8 ps      179.6 ps
-SRAM clock pins                 202.4 to      128.9 to
-                                244.0 ps      152.6 ps
+earliest register               268.7 ps      160.5 ps
+latest register                 315.0 ps      190.3 ps
+mean over 14,767 registers      283.7 ps      171.8 ps
+SRAM clock pins                 186.8 to      108.4 to
+                                231.9 ps      143.9 ps
 ==============================  ============  ============
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
 at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
 takes its clock from the nearest tree net that gives its inputs enough hold and a lead of at least
-20 ps at FF, and that keeps the hold of the registers taking its read data, so the leads differ:
-33.0 ps (``b1``) to 52.9 ps (``b0``) at FF on the routed design. ``a3``, ``b2`` and ``b3`` hang on
-a net near the root, 100 to 150 um away, and the others on nets near them.
+20 ps at FF, and that keeps the hold of the registers taking its read data, so the leads on the
+earliest of those registers differ: 40.2 ps (``a3``) to 66.7 ps (``a1``) at FF on the routed
+design. ``a0``, ``a3`` and ``b3`` hang on nets 90 to 135 um away, and the others on nets 30 to
+85 um away.
 These arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Clock gates
@@ -119,22 +121,22 @@ hold are those of the free tree. The gated branches are balanced against the res
 ================================  ======================  ======================
 Registers (arrival, min to max)   SS                      FF
 ================================  ======================  ======================
-free tree (2,576)                 287.0 to 308.4 ps       174.8 to 194.8 ps
-behind lane 0's gate (2,753)      287.6 to 295.0 ps       173.7 to 182.3 ps
-behind lane 1's gate (2,753)      278.6 to 284.0 ps       169.8 to 176.5 ps
-behind the gather's gate (2,674)  278.9 to 286.8 ps       171.8 to 179.0 ps
-behind the 684 new gates (4,011)  276.5 to 313.0 ps       168.8 to 197.2 ps
+free tree (2,576)                 269.4 to 314.2 ps       164.7 to 190.3 ps
+behind lane 0's gate (2,753)      270.2 to 278.9 ps       164.2 to 172.0 ps
+behind lane 1's gate (2,753)      268.7 to 275.0 ps       160.7 to 167.6 ps
+behind the gather's gate (2,674)  275.5 to 282.2 ps       166.6 to 175.9 ps
+behind the 684 new gates (4,011)  268.7 to 315.0 ps       160.5 to 190.1 ps
 ================================  ======================  ======================
 
-The gates' enables meet setup by 113.6 ps at SS and hold by 46.0 ps at FF, and the gates' test
-enables meet setup from ``scan_en`` by 1,441.5 ps in the shift mode. The gates are inside the
+The gates' enables meet setup by 129.3 ps at SS and hold by 44.5 ps at FF, and the gates' test
+enables meet setup from ``scan_en`` by 1,551.3 ps in the shift mode. The gates are inside the
 block and need nothing from the top but ``scan_en``.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (290.8 ps at SS and 179.6 ps at FF after the pin edge). They are the same in both bins.
+registers (283.7 ps at SS and 171.8 ps at FF after the pin edge). They are the same in both bins.
 
 ===========================  =========================================================
 Item                         Budget
@@ -153,21 +155,21 @@ load. Its times count from the clock edge at the ``clk`` pin.
 ========================  ========================  ========================  =======================
 Figure                    func SS                   func FF                   shift FF
 ========================  ========================  ========================  =======================
-worst input setup         153.4 ps (out_ready)      52.9 ps (out_ready)       549.3 ps (scan_en)
-worst input hold          208.8 ps (in_data[62])    137.6 ps (in_data[65])    143.9 ps (scan_en)
-latest clock-to-output    616.5 ps (out_data[54])   349.4 ps (out_data[44])   349.4 ps
-earliest clock-to-output  473.7 ps (scan_out[0])    273.0 ps (scan_out[3])    273.0 ps
+worst input setup         157.4 ps (out_ready)      61.4 ps (out_ready)       606.9 ps (scan_en)
+worst input hold          205.9 ps (in_data[32])    126.8 ps (out_ready)      126.8 ps (out_ready)
+latest clock-to-output    612.4 ps (out_data[56])   355.8 ps (out_data[10])   355.8 ps
+earliest clock-to-output  487.5 ps (scan_out[3])    276.7 ps (scan_out[3])    276.7 ps
 ========================  ========================  ========================  =======================
 
 Against the budgets this leaves, at SS and 909 ps, an input that arrives 400 ps after the mean
-arrival (690.8 ps after the pin edge) 64.8 ps ahead of the 755.6 ps that ``out_ready`` needs, and
-the latest output 133.3 ps ahead of the 749.8 ps at which the receiver's 450 ps begin. In the 1.0
-GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (179.6 ps) holds 42.0 ps
-longer than ``in_data[65]`` needs, and the earliest output changes 93.4 ps after the mean arrival.
-In the shift mode at SS, ``scan_en`` needs 1,201.9 ps of setup against 5 ns. The 30 ps and 8 ps of
+arrival (683.7 ps after the pin edge) 67.9 ps ahead of the 751.6 ps that ``out_ready`` needs, and
+the latest output 130.3 ps ahead of the 742.7 ps at which the receiver's 450 ps begin. In the 1.0
+GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (171.8 ps) holds 45.0 ps
+longer than ``out_ready`` needs, and the earliest output changes 104.9 ps after the mean arrival.
+In the shift mode at SS, ``scan_en`` needs 1,305.2 ps of setup against 5 ns. The 30 ps and 8 ps of
 uncertainty are the top's to apply, as are its own wires to the pins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 186.3 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 175.1 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The top should time ``rst_n`` the same way and ignore those arcs.
 
@@ -196,15 +198,15 @@ logic's share is the rest.
 Power at TT (mW)               1.1 GHz       1.1 GHz,      1.0 GHz
                                              steady tiles
 =============================  ============  ============  ============
-SRAMs (8)                      49.36         49.50         47.17
-flop clock pins                10.86         12.60         9.89
-flop data                      5.77          7.35          5.25
-clock tree                     7.62          8.43          6.93
+SRAMs (8)                      49.33         49.47         47.14
+flop clock pins                10.84         12.58         9.87
+flop data                      5.78          7.37          5.26
+clock tree                     7.32          8.13          6.66
 clock gates                    0.63          0.70          0.58
-hold cells                     0.11          0.14          0.10
-other logic                    8.45          10.57         7.69
-total                          82.80         89.29         77.60
-logic's share                  33.44         39.79         30.43
+hold cells                     0.08          0.10          0.07
+other logic                    8.46          10.57         7.70
+total                          82.43         88.91         77.27
+logic's share                  33.11         39.44         30.13
 =============================  ============  ============  ============
 
 The steady tiles are the five tile intervals over which the bench measures the tile rate, with
@@ -212,8 +214,8 @@ loading, computing and unloading all at work. The 1.0 GHz figures come from the 
 bench at 1.0 ns. Leakage is 1.07 mW at TT.
 
 The specification allows a static IR drop of 3% of the supply on each rail. At the workload's power
-at 1.1 GHz, 82.8 mW with the SRAMs counted as above, the block drops 1.20% (8.4 mV of 0.7 V), fed
-at its own M9 pins. That leaves 1.80% of the supply (12.6 mV) to the top's grid down to those pins,
+at 1.1 GHz, 82.4 mW with the SRAMs counted as above, the block drops 1.16% (8.1 mV of 0.7 V), fed
+at its own M9 pins. That leaves 1.84% of the supply (12.9 mV) to the top's grid down to those pins,
 since the drops of the two levels add.
 
 Modes
@@ -227,10 +229,10 @@ shift  5.0 ns  timed            scan shift and capture at the tester's rate
 =====  ======  ===============  =================================================================
 
 ``scan_en`` must be held low in operation. In the shift mode it is timed as an input under the
-40% budget, and it reaches every scan flop and the test enable of all 349 clock gates, so with it
+40% budget, and it reaches every scan flop and the test enable of all 687 clock gates, so with it
 high every register shifts. The tester may switch it between shift and capture at the tester's
 period. Scan covers every flop but the two reset synchronizer flops, in eight chains from
-``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge, of 1,843 or 1,844 flops.
+``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on the east edge, of 1,845 or 1,846 flops.
 Each chain is ordered by clock leaf after the clock tree, and the netlist view gives the order. The chains invert, since every scan flop has only an inverted
 output.
 

@@ -196,3 +196,57 @@ area-8  ``7999969`` with the register move            met    +14.4     55,071
 Area-6 is the release flow: commit ``a8bcfc8`` builds exactly its layout. The sign-off's slack
 and electrical checks on it read +23.5 ps setup at SS and +14.1 ps hold at FF, and the fanout
 check 21 sinks at worst.
+
+Release 1.4 rebuilt
+-------------------
+
+``make signoff`` on a clean checkout of ``7b2494c`` (rebuild-3), with only the system's path and an
+empty home, ended in **SIGNOFF PASS** (29 checks passed, the figures compared with that commit's
+``runs/signoff.csv``), with its own checks and reports passing after it. Its figures are those of
+release 1.4: setup +16.6 ps at SS, hold +14.1 ps at FF, 82.80 mW, 55,400 placed cells, 40,190 um2.
+The measurements above that name release 1.4 come from this build.
+
+Sign-off
+--------
+
+record-9 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``a8bcfc8``:
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS softshell_dce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_tile_cycles=4118 synth_cells=50107 die_area_um2=36176 core_area_um2=34205
+      cell_area_um2=9551.2 wire_length_um=5.4862e+05 power_mw=82.434 period_ns=0.909
+      setup_slack_ns=0.023548 hold_slack_ns=0.014078 timed_endpoints=78178 exceptions=5
+
+Every own check, report and the final proof (32.2 s) passed after it, as did the steady-tile power
+and the timing and power at 1.0 GHz.
+
+===========================================  ======================  ======================
+Figure                                       release 1.4 (record-8)  release 1.5 (record-9)
+===========================================  ======================  ======================
+die                                          40,190 um2              36,176 um2
+core utilization (routed, without fill)      55.1%                   61.2%
+setup at SS, 909 ps / 1,000 ps               +16.6 / +107.6 ps       +23.5 / +114.6 ps
+hold at FF / SS                              +14.1 / +37.6 ps        +14.1 / +36.4 ps
+port registers from the mean clock (SS)      18.7 ps                 28.8 ps
+hold cells (census)                          1,445                   1,236
+hold cells on in_data (tree stage + ECO)     56 + 1                  57 + 20
+hold at in_data / scan_in ends, FF (flow)    14.3 / 17.0 ps          14.2 / 15.1 ps
+placed cells / cell area                     55,400 / 9,574.1 um2    55,089 / 9,551.2 um2
+SLVT                                         1.64%                   1.54%
+power, logic's share at 909 ps               82.80 / 33.44 mW        82.43 / 33.11 mW
+steady tiles, logic's share                  89.29 / 39.79 mW        88.91 / 39.44 mW
+1.0 GHz bin, logic's share                   77.60 / 30.43 mW        77.27 / 30.13 mW
+IR drop                                      1.20%                   1.16%
+M6 routed over b1 / a2                       53.6% / 55.9%           50.7% / 56.6%
+overflowed gcell edges, b1 / a2 / all        14 / 219 / 300          5 / 417 / 498
+wire length                                  560,397 um              548,615 um
+fanout, latency, tile rate                   21, 19, 4,118           21, 19, 4,118
+===========================================  ======================  ======================
+
+The shorter die costs nothing in timing, power or cells. Setup gains 6.9 ps at SS, the wires are
+11.8 mm shorter, and the port registers lie further from the mean clock (28.8 ps against the 45 ps
+allowed), because five leaves of input registers now hang on their own feeds and the tree's mean
+moved 7.4 ps earlier at SS. Over ``a2`` the routed M6 share and the global route's overflow rose,
+and that target stays open, as above.

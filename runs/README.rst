@@ -93,9 +93,10 @@ area-5          7999969  ECO, routed, 909        met       0       +14.3     244
 area-6          3329ed3  sign-off timing, 909    +23.5     0       +14.1     498       0      -       Area recovery at 1.1 GHz
 area-7          3329ed3  ECO, routed, 909        met       0       +14.3     278       0      -       Area recovery at 1.1 GHz
 area-8          7999969  ECO, routed, 909        met       0       +14.4     1,740     0      -       Area recovery at 1.1 GHz
+record-9        a8bcfc8  sign-off, PASS          +23.5     0       +14.1     0         0      9,551   Area recovery at 1.1 GHz
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-8; the congestion maps are the estimate of a route that stops after five rounds.
+from record-9; the congestion maps are the estimate of a route that stops after five rounds.

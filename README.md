@@ -9,83 +9,91 @@ on a 64-bit stream. It is hardened as one flat ASAP7 block, `softshell_dce`, at 
 
 ![Placement by unit](runs/images/units.png)
 
-The placement of the routed block, 400 x 100 um, north up. The eight SRAMs (olive) stand in two
+The placement of the routed block, 360 x 100 um, north up. The eight SRAMs (olive) stand in two
 clusters of two banks, each bank a pair facing across its channel. The channels hold the tile
 buffers' logic (yellow) and, in the west cluster, the stream loader (green). Between the clusters
 lie the window gather (cyan), the two pixel lanes (red) with their normalizers (dark green), the
-sequencer (magenta) and the stream packer (purple). The routed layout with its wires is in
+sequencer (magenta) and the stream packer (purple). The end regions beyond the clusters are 4 um
+wide and hold only the port buffers. The routed layout with its wires is in
 [runs/images/layout.png](runs/images/layout.png).
 
 ## Targets and results
 
-The block passes sign-off. Release 1.4 gives five register groups of the tile buffers and the loader
-load enables in the RTL, where the power measurement of release 1.3 showed loads that nothing reads,
-and synthesis turns them into clock gates as before (run record *RTL load enables at 1.1 GHz*). The
-RTL is frozen again at commit `e7bfc65`; releases 1.0 to 1.3 were built from the RTL frozen at
-`5cca401`. The logic's share of the power at 1.1 GHz fell from 35.39 to 33.44 mW, which meets the
-34.5 mW that release 1.3 missed. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit `d8658bd` ended in **SIGNOFF PASS** (28 checks passed, none failed, the goals included), and
-the project's own checks, the reports, the proof of the final netlist, the steady-tile power and the
-sign-off's timing and power of the same layout at 1.0 GHz passed after it (record-8 in
-[runs/](runs/README.rst)). The release 1.4 column comes from that run, the release 1.3 column from
-record-6 (commit `c612af7`) and the release 1.2 column from record-5 (commit `67516d5`), unless a
-row names another; the figures of releases 1.0 and 1.1 are in their run records. Figures that rest
-on the SRAM's typical-only timing and power views are estimates.
+The block passes sign-off. Release 1.5 recovers area: the end regions, which held little more than
+the port buffers, shrink from 24 to 4 um, so the die is 360.18 x 100.44 um (36,176 um2) in place of
+400.14 x 100.44 um (40,190 um2), on the RTL frozen at commit `e7bfc65` and the synthesis, testbench,
+limits, modes and constraints of release 1.4 (run record *Area recovery at 1.1 GHz*). `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `a8bcfc8` ended in **SIGNOFF PASS** (28 checks
+passed, none failed, the goals included), and the project's own checks, the reports, the proof of
+the final netlist, the steady-tile power and the sign-off's timing and power of the same layout at
+1.0 GHz passed after it (record-9 in [runs/](runs/README.rst)). The release 1.5 column comes from
+that run, the release 1.4 column from record-8 (commit `d8658bd`) and the release 1.3 column from
+record-6 (commit `c612af7`), unless a row names another; the figures of releases 1.0 to 1.2 are in
+their run records. Figures that rest on the SRAM's typical-only timing and power views are
+estimates.
 
-| Target | Required | Release 1.2 | Release 1.3 | Release 1.4 | Source |
+| Target | Required | Release 1.3 | Release 1.4 | Release 1.5 | Source |
 | --- | --- | --- | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0; 1.1 GHz from release 1.2 | +28.8 ps at 1.1 GHz (909 ps), +119.8 ps at 1.0 GHz | +25.6 ps at 909 ps, +116.6 ps at 1.0 GHz | +16.6 ps at 909 ps, +107.6 ps at 1.0 GHz | sign-off, func mode; `make bin-1000` |
-| Hold at SS and FF | slack >= 0, and +6 ps at FF kept for the top | +23.1 ps SS, +13.4 ps FF | +35.0 ps SS, +13.9 ps FF | +37.6 ps SS, +14.1 ps FF | sign-off, both modes |
-| Scan mode, `scan_en` timed | 200 MHz | setup +245.7 ps, hold +13.4 ps; `scan_en` +1,402.6 ps setup, +21.5 ps hold | setup +217.0 ps, hold +13.9 ps; `scan_en` +1,520.7 ps setup, +23.0 ps hold | setup +219.2 ps, hold +14.1 ps; `scan_en` +1,441.5 ps setup, +15.2 ps hold | sign-off, shift mode; path report |
+| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack >= 0; 1.1 GHz from release 1.2 | +25.6 ps at 909 ps, +116.6 ps at 1.0 GHz | +16.6 ps at 909 ps, +107.6 ps at 1.0 GHz | +23.5 ps at 909 ps, +114.6 ps at 1.0 GHz | sign-off, func mode; `make bin-1000` |
+| Hold at SS and FF | slack >= 0, and +6 ps at FF kept for the top | +35.0 ps SS, +13.9 ps FF | +37.6 ps SS, +14.1 ps FF | +36.4 ps SS, +14.1 ps FF | sign-off, both modes |
+| Input hold at FF, `in_data` and `scan_in` ends | at least the ECO's 14 ps (1.5) | - | 14.3 and 17.0 ps (rebuilt, release 1.5's measure) | 14.2 and 15.1 ps | flow timing on the final SPEF, `make hold-shift` |
+| Scan mode, `scan_en` timed | 200 MHz | setup +217.0 ps, hold +13.9 ps; `scan_en` +1,520.7 ps setup, +23.0 ps hold | setup +219.2 ps, hold +14.1 ps; `scan_en` +1,441.5 ps setup, +15.2 ps hold | setup +242.2 ps, hold +14.1 ps; `scan_en` +1,351.6 ps setup, +30.2 ps hold | sign-off, shift mode; path report |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% derate | as required | as required | as required | sign-off sdc check |
-| Port budgets | input 400 ps, output 450 ps | within 35.2 ps (limit 45 at 909 ps) | within 36.7 ps (limit 45 at 909 ps) | within 18.7 ps (limit 45 at 909 ps) | sign-off |
+| Port budgets | input 400 ps, output 450 ps | within 36.7 ps (limit 45 at 909 ps) | within 18.7 ps (limit 45 at 909 ps) | within 28.8 ps (limit 45 at 909 ps) | sign-off |
 | Read to write-back latency | at most 20 cycles | 19 cycles | 19 cycles | 19 cycles | own check, latency |
-| Register fanout after placement | at most 24 sinks | worst 20 | worst 21 | worst 21 | own check, fanout |
-| Final netlist against the RTL | proved | EQUIVALENT, 18.2 s | EQUIVALENT with the gating hints, 23.8 s | EQUIVALENT with the gating hints, 23.0 s | final proof in `make signoff` |
-| New RTL against the frozen RTL | tried with a budget (1.4) | - | - | undecided within 1,800 s and 2,300 s (open) | `make seq-equiv` |
-| SLVT share | at most 25% of cells | 0.91% (504 cells, 4.5 uW of 22.4 uW cell leakage at TT) | 1.31% (706 cells, 5.9 uW of 24.2 uW cell leakage at TT) | 1.64% (910 cells, 8.3 uW of 27.1 uW cell leakage at TT) | own check, Vt share; `make vt-report` |
-| Static IR drop, each SRAM at its view's power plus the 3 mW assumed | at most 3% per rail | 1.33% (9.3 mV), fed at the M9 pins | 1.16% (8.1 mV), fed at the M9 pins | 1.20% (8.4 mV), fed at the M9 pins | sign-off |
-| Tile rate | at most 4,200 cycles a tile | 4,118 cycles: 3.74 us a tile and 7.86 ms a frame at 1.1 GHz | 4,118 cycles | 4,118 cycles | bench workload run |
-| RTL against the model | bit for bit | 12 bench runs pass, RTL and both netlists | the same, gated netlists included | the same, with the assertions on the held registers | sign-off bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.4% and 98.8%; 93% and 90% (seed 5 fails, see below) | the same | 99.4% and 98.9%; 93% and 90% (seed 5 fails, see below) | sign-off; seeds 1 to 6 in the run record |
-| Size | about 50,000 placed cells, 8 SRAMs; at most 56,500 placed (from 1.1) | 51,345 synthesized, 55,110 placed | 49,997 synthesized (346 clock gates from synthesis), 53,852 placed | 50,107 synthesized (684 clock gates from synthesis), 55,400 placed | sign-off |
-| Hold cells | about 1,100 (plan), at most 1,500 (from 1.1) | 1,364 | 1,300 | 1,445 | census |
-| Cell area, power | below release 1.0 in release 1.1 | 9,508.3 um2, 87.3 mW at 1.1 GHz | 9,359.3 um2, 84.7 mW at 1.1 GHz | 9,574.1 um2, 82.8 mW at 1.1 GHz | sign-off |
-| Power, the logic's share (power less the SRAMs) at 1.1 GHz | at most 34.5 mW from release 1.3 | 38.07 mW | 35.39 mW, target missed | 33.44 mW, target met | sign-off power; `make power-report` |
-| Power by kind at 1.1 GHz | measured | SRAMs 49.24, flop clock pins 15.34, flop data 6.38, tree 6.96, gates 0.01, hold cells 0.18, other logic 9.20 mW | SRAMs 49.30, flop clock pins 12.83, flop data 6.65, tree 6.56, gates 0.18, hold cells 0.10, other logic 9.09 mW | SRAMs 49.36, flop clock pins 10.86, flop data 5.77, tree 7.62, gates 0.63, hold cells 0.11, other logic 8.45 mW | `make power-report` |
-| Power over the steady tiles at 1.1 GHz | before and after | 94.05 mW, logic 44.68 mW | 91.23 mW, logic 41.80 mW | 89.29 mW, logic 39.79 mW | `make power-steady` |
-| Power at 1.0 GHz | measured from release 1.3 | not measured | 79.32 mW, logic 32.21 mW | 77.60 mW, logic 30.43 mW | `make bin-1000` |
-| Clock gates | test enable `scan_en`, gating checks met | 3, in the RTL | 349 (346 from synthesis), worst enable +290.9 ps setup at SS, +48.3 ps hold at FF | 687 (684 from synthesis), worst enable +113.6 ps setup at SS, +46.0 ps hold at FF | sign-off slack; path report |
-| Die area | at most 40,200 um2 | 40,190 um2, the same outline | 40,190 um2, the same outline | 40,190 um2, the same outline | sign-off goal, floorplan check |
+| Register fanout after placement | at most 24 sinks | worst 21 | worst 21 | worst 21 | own check, fanout |
+| Final netlist against the RTL | proved | EQUIVALENT with the gating hints, 23.8 s | EQUIVALENT with the gating hints, 23.0 s | EQUIVALENT with the gating hints, 32.2 s | final proof in `make signoff` |
+| New RTL against the frozen RTL | tried with a budget (1.4) | - | undecided within 1,800 s and 2,300 s (open) | not run again (the RTL is that of 1.4) | `make seq-equiv` |
+| SLVT share | at most 25% of cells | 1.31% (706 cells, 5.9 uW of 24.2 uW cell leakage at TT) | 1.64% (910 cells, 8.3 uW of 27.1 uW cell leakage at TT) | 1.54% (847 cells, 7.4 uW of 25.6 uW cell leakage at TT) | own check, Vt share; `make vt-report` |
+| Static IR drop, each SRAM at its view's power plus the 3 mW assumed | at most 3% per rail | 1.16% (8.1 mV), fed at the M9 pins | 1.20% (8.4 mV), fed at the M9 pins | 1.16% (8.1 mV), fed at the M9 pins | sign-off |
+| Tile rate | at most 4,200 cycles a tile | 4,118 cycles | 4,118 cycles | 4,118 cycles | bench workload run |
+| RTL against the model | bit for bit | the same, gated netlists included | the same, with the assertions on the held registers | the same | sign-off bench, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | the same | 99.4% and 98.9%; 93% and 90% (seed 5 fails, see below) | 99.4% and 98.9%; 93% and 90% | sign-off; seeds 1 to 6 in the run record |
+| Size | about 50,000 placed cells, 8 SRAMs; at most 56,500 placed (from 1.1) | 49,997 synthesized (346 clock gates from synthesis), 53,852 placed | 50,107 synthesized (684 clock gates from synthesis), 55,400 placed | 50,107 synthesized (684 clock gates from synthesis), 55,089 placed | sign-off |
+| Hold cells | about 1,100 (plan), at most 1,500 (from 1.1) | 1,300 | 1,445 | 1,236 | census |
+| Cell area, power | below release 1.0 in release 1.1 | 9,359.3 um2, 84.7 mW at 1.1 GHz | 9,574.1 um2, 82.8 mW at 1.1 GHz | 9,551.2 um2, 82.4 mW at 1.1 GHz | sign-off |
+| Power, the logic's share (power less the SRAMs) at 1.1 GHz | at most 34.5 mW from release 1.3 | 35.39 mW, target missed | 33.44 mW, target met | 33.11 mW, target met | sign-off power; `make power-report` |
+| Power by kind at 1.1 GHz | measured | SRAMs 49.30, flop clock pins 12.83, flop data 6.65, tree 6.56, gates 0.18, hold cells 0.10, other logic 9.09 mW | SRAMs 49.36, flop clock pins 10.86, flop data 5.77, tree 7.62, gates 0.63, hold cells 0.11, other logic 8.45 mW | SRAMs 49.33, flop clock pins 10.84, flop data 5.78, tree 7.32, gates 0.63, hold cells 0.08, other logic 8.46 mW | `make power-report` |
+| Power over the steady tiles at 1.1 GHz | before and after | 91.23 mW, logic 41.80 mW | 89.29 mW, logic 39.79 mW | 88.91 mW, logic 39.44 mW | `make power-steady` |
+| Power at 1.0 GHz | measured from release 1.3 | 79.32 mW, logic 32.21 mW | 77.60 mW, logic 30.43 mW | 77.27 mW, logic 30.13 mW | `make bin-1000` |
+| Clock gates | test enable `scan_en`, gating checks met | 349 (346 from synthesis), worst enable +290.9 ps setup at SS, +48.3 ps hold at FF | 687 (684 from synthesis), worst enable +113.6 ps setup at SS, +46.0 ps hold at FF | 687 (684 from synthesis), worst enable +129.3 ps setup at SS, +44.5 ps hold at FF | sign-off slack; path report |
+| Die area | at most 40,200 um2; at most 36,200 um2 from release 1.5 | 40,190 um2, the same outline | 40,190 um2, the same outline | 36,176 um2 (360.18 x 100.44 um) | sign-off goal, floorplan check |
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
-| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2) | 80.8% (b1), 81.5% (a2) | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | global-route map, `make congestion-report`; routed, `make m6-routed` |
-| DRC, LVS | clean | 0 markers beyond stock rules in three draws (178 of 451 windows), LVS clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | sign-off, DRC draws in runs/ |
+| M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2); routed at most 53.6% (b1) and 54.7% (a2) from 1.5 | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | routed 50.7% (b1), 56.6% (a2, open); flow's global route 5 and 417 of 498 overflowed edges | global-route map, `make congestion-report`; routed, `make m6-routed` |
+| DRC, LVS | clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | 0 markers beyond stock rules in four draws (183 of 407 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
-- M6 over the lane-side macros is not measured on release 1.4 as the target asks. The figure comes
-  from a second global route of the placement in the viewer that draws the congestion pictures. On
-  this layout that router was still removing overflow after 25 minutes, so it now stops after five
-  rounds, and its map then reads 89.2% over `a2` and 85.7% over `b1`, against about 82% asked. The
-  detailed routes (`make m6-routed`) use 55.9% of the M6 tracks over `a2` and 53.6% over `b1`,
-  against 53.7% and 52.0% in release 1.3, so by the routed wires `a2` carries 4% and `b1` 3% more.
-  Scaled to the map's figures of release 1.3 that is about 84% and 82%. The flow's own global route
-  ended with 303 gcell edges over their adjusted capacity (58 in release 1.3), all with free tracks,
-  and detailed routing ended with no marker (run record *RTL load enables at 1.1 GHz*).
+- M6 over the lane-side macros misses its bar over `a2`. The detailed routes (`make m6-routed`) use
+  56.6% of the M6 tracks over `a2` against the 54.7% asked (55.9% in release 1.4) and 50.7% over
+  `b1` against 53.6% (met). The flow's own global route left 417 of its 498 overflowed gcell edges
+  over `a2` and 5 over `b1`, and detailed routing ended with no marker. The rise of release 1.4 was
+  traced to gather and lane cells that the placer spread across `a2` into `ch2` and to write data
+  registers of the east banks placed west of `a2`. Five placements aimed at those causes (registers
+  moved beside their SRAM pins, channels reserved for each bank's logic, a fence around the lane
+  region, lane cells moved back from the channels, and two of these together) read between 56.0%
+  and 59.9% over `a2`; the best, 56.0%, came with 1,553 hold cells and was not kept (run record
+  *Area recovery at 1.1 GHz*). About 870 nets must cross each lane-side macro by the
+  specification's count, and only M6 runs east and west over it, so a real cut needs fewer
+  crossing nets. The map of the viewer's own global route, which stops after five rounds, reads
+  94.4% over `a2` and 84.1% over `b1` and is not a measure.
+- DRC runs on 82 of the die's 407 windows a run, drawn by the sign-off command with a weight on
+  signal wires. The sign-off's own draw and seeds 1 to 3 on the release 1.5 layout reached 183
+  windows (45.0%); no draw found a marker beyond the stock rules. The windows never drawn lie over the
+  SRAM clusters and the end regions, where few signal wires run, so DRC over the whole die stays
+  open (run record *Area recovery at 1.1 GHz*).
 - The sequential proof of the release 1.4 RTL against the frozen RTL of `5cca401` (`make
   seq-equiv`) ended undecided within 1,800 s and 2,300 s, while the same harness proves the release
-  1.3 RTL equal in 518 s. The new RTL rests on the locked testbench with the assertions on every
-  held register, the mutant draws, and the proofs of each netlist against it.
+  1.3 RTL equal in 518 s. The RTL rests on the locked testbench with the assertions on every held
+  register, the mutant draws, and the proofs of each netlist against it. Release 1.5 did not change
+  the RTL.
 - No sign-off item is open.
-- DRC runs on 91 of the die's 451 windows a run, drawn by the sign-off command with a weight on
-  signal wires. Earlier releases' draws together reached 263 windows (release 1.0), 204 (1.1), 178
-  (1.2) and 216 (1.3), and five on release 1.4's layout 206 (45.7%), every one of the lane
-  region's and few over the SRAM clusters and the end regions. No draw found a marker beyond the stock rules, but DRC over the whole die stays open
-  (run record *DRC and mutant draws*).
 - Hold at FF is +14.1 ps, of which 6 ps are kept for flat timing at the top. Only the top's flat
   timing can show what is really left.
-- The sign-off's rtl check rests on random cycles for 1,374 of 45,481 compare points in the lanes'
+- The hold cells depend on the placement more than on any setting: the trials of the short outline
+  needed between 1,226 and 1,636 at the same settings. Release 1.5's 1,236 is its own census.
+- The sign-off's rtl check rests on random cycles for 1,378 of 45,481 compare points in the lanes'
   datapath, as its note says. The final netlist is also proved equal to the RTL in full by the
   equivalence tool, with `scan_en` low and the synthesis run's gating hints.
 - IR drop was fed over the block's own M9 pins. The drop at chip level depends on the bumps, and the
@@ -93,12 +101,36 @@ What is open or qualified:
 - Some mutants survive in every draw. Each was read against the RTL, and none can change an output
   (the reasons are in [tb/README.rst](tb/README.rst)). The draw with seed 5 fails the control bar at
   13 of 20, because most of its control mutants are loads of the lanes' configuration copy, which
-  no input can show; it stays a listed miss. Seed 2 meets the control bar with no mutant to spare.
-- The SLVT thresholds were derived again on release 1.4: the packer's input ends from `out_ready`
-  lose up to 22.8 ps from the tree stage to the sign-off, more than the 9.6 ps from which the 20 ps
-  threshold was set, and the lane ends all gain. The loss comes after the tree with the mean clock
-  arrival from which the port budgets count, and the ECO repairs those ends on the routed database,
-  where the flow reads them within 0.9 ps of the sign-off, so the thresholds stand.
+  no input can show; it stays a listed miss. The seeds were not drawn again for release 1.5, whose
+  RTL and testbench are those of release 1.4.
+- The SLVT thresholds stand: on release 1.5 the sign-off's worst setup ends lose at most 9.1 ps from
+  the tree stage to the sign-off (`packer.read_select[3]`), under the 9.6 ps from which the 20 ps
+  threshold was set (`make setup-stages`).
+
+## Release 1.5
+
+Release 1.5 recovers 4,014 um2 of die area, 10% of release 1.4's, at the 1.1 GHz grade, on the RTL,
+synthesis, testbench, limits, modes and constraints of release 1.4 (run record *Area recovery at
+1.1 GHz*). The outline is 360.18 x 100.44 um with the same height, so the top gives the block 40 um
+less length; the pins stay on the short edges, and the supply pins are 17 M9 straps of each supply.
+Each end strip has an M5 pair of its own, and the floorplan stage fails if any row segment lacks a
+strap of either supply. The loader's input registers on five of their sixteen leaves are clocked
+from an earlier feed of the tree, which gains them hold against the shorter wires from the west
+pins. The project's sign-off configuration adds a die-area goal of 36,200 um2. The
+[integration notes](doc/integration.rst) give the new outline, pins, clock arrivals, port timing and
+power of both bins.
+
+Release 1.5 is the commit that adds the recorded figures and documents to `a8bcfc8`; its `make
+signoff` on a clean checkout runs the sign-off command with the release bars (`--release`, nothing
+open) and compares the figures with `runs/signoff.csv`.
+
+Releases 1.1 to 1.4 stay buildable from their commits: in a clean clone, `git checkout 73290a8`,
+`0c1fc50`, `d22e57b` or `7b2494c` and `make signoff` rebuild them with their own RTL, flow,
+constraints and `runs/signoff.csv`. The locked limits, testbench and test cases committed at each
+equal those of release 1.5, so the sign-off's comparison with the lock holds for them too. Release
+1.4 was rebuilt so on the day of release 1.5 and ended in **SIGNOFF PASS** (29 checks passed) with
+its own figures (rebuild-3, run record *Area recovery at 1.1 GHz*); releases 1.1 and 1.2 were
+rebuilt on the day of release 1.3.
 
 ## Release 1.4
 
