@@ -16,8 +16,8 @@ region and kind and sets the cell area against the rows of each region. The regi
 macros: the end regions run the full height from the core edge to the first macro's halo, the
 band lies above the macros' halos between them, and the channels and the lane region below it.
 The script fails on a DEF without all eight macros, a cell in no region, a LEF size missing or an
-edge without pins. On the routed layout of release 1.4, rebuilt from a clean checkout of
-``7b2494c`` (rebuild-3, below):
+edge without pins, and was seen failing on a truncated DEF and on one without ``a3``. On the routed
+layout of release 1.4, rebuilt from a clean checkout of ``7b2494c`` (rebuild-3, below):
 
 =================  ===========  ========  =========  =====  ==========================================================================
 Region             x (um)       Rows um2  Cells um2  Use    Contents (um2, cells)
@@ -45,8 +45,8 @@ Outline
 Commit ``6ed2ef7`` sets the end regions to 4 um: 2 um of halo and 2 um of rows for the port
 buffers. The core is then 6,590 sites of 0.054 um, 355.86 x 96.12 um, and the die 360.18 x
 100.44 um, 36,177 um2 (the goal is 36,200 um2, 10% under 40,190). The core's aspect is 3.70 and the
-netlist fills 59.8% of it at the floorplan, so the floorplan setting of the utilization is now 60%;
-the floorplan check holds the placed design within 2 points of it. Placement density and the other
+netlist fills 59.8% of it at the floorplan, so the floorplan setting of the utilization is now 60%,
+and the floorplan check holds the placed design within 2 points of it. Placement density and the other
 settings stay. The project's sign-off configuration adds a goal of ``die_area_um2`` at most 36,200
 beside the specification's 40,200.
 
@@ -83,8 +83,8 @@ Input hold
 The census counts the hold cells on each input port's path by stage since commit ``afab61e``. The
 shorter wires cost ``in_data`` hold as the review expected. On the release 1.4 layout the tree
 stage put 56 cells on ``in_data`` and the ECO 1. On the first trial of the short outline (area-1)
-the tree stage put 61 and the ECO 30, because the routed wires came out shorter still than the
-placement's estimate. Commit ``3329ed3`` clocks the loader's input registers earlier where a tree
+the tree stage put 61 and the ECO 30 more, on ends that the routed wires left under the ECO's
+14 ps. Commit ``3329ed3`` clocks the loader's input registers earlier where a tree
 net within 40 um allows it: after the tree, each leaf that clocks registers taking ``in_data`` or
 ``in_valid`` moves them to a buffer of its own on the nearest feed that gains at least 2 ps of
 worst hold at FF on placement wires, keeps them within 30 ps of the mean clock arrival and keeps
@@ -110,9 +110,10 @@ M6 over the lane-side macros
 ----------------------------
 
 ``make m6-routed`` gives the share of the M6 tracks that the detailed routes use over each SRAM
-and, since commit ``e9aec4d``, the gcell edges of the flow's own global route that end over
-their capacity over each SRAM. The bars are 53.6% over ``b1`` and 54.7% over ``a2``, the target's
-82% on the global-route map at release 1.3's ratio of map to routes.
+and, since commit ``e9aec4d``, the gcell edges of the flow's own global route that end over their
+capacity over each SRAM. It was seen failing on a report with an entry that it cannot read. The
+bars are 53.6% over ``b1`` and 54.7% over ``a2``, the target's 82% on the global-route map at
+release 1.3's ratio of map to routes.
 
 To trace the rise of release 1.4 we counted, for each net with M6 wire over a macro, the register
 or port behind it (through buffers and inverters) on release 1.3 (record-6) and release 1.4
@@ -134,7 +135,7 @@ ports and the rest                  39            22
 total                               728           776
 ==================================  ============  ============
 
-Two changes stand out. The placer spread lane 1's row copy and other gather and lane cells across
+Two changes stand out. The placer spread the gather's row copy of lane 1's row and other gather and lane cells across
 ``a2`` into ``ch2``, which held 721 um2 of cells (70%), and it took write data registers of the
 east banks across ``a2`` into the lane region, so that each SRAM's data crossed instead of the
 write-back word once for all four. Over ``b1`` the rise was smaller (703 to 723 nets): tile-buffer
@@ -169,8 +170,8 @@ moving the lane units back (area-5) helped, by one point over ``a2`` and with th
 over ``a2`` down from 559 to 160 edges, but with the input clocks of area-6 it read 56.2% against
 56.6% without it (area-7 against area-6, the same tree code), within what routing alone moves, and
 its tree stage needed 1,636 hold cells, over the 1,500 allowed. Commit ``6d05afc`` took it back.
-M6 over ``b1`` meets its bar in every trial but the fences, and M6 over ``a2`` stays open at 56.6%
-in release 1.5 (56.0% at best in area-5). About 870 nets must cross a lane-side macro by the
+M6 over ``b1`` meets its bar wherever the channels were left to the placer (area-1, area-5 and the
+release), and M6 over ``a2`` stays open at 56.6% in release 1.5 (56.0% at best in area-5). About 870 nets must cross a lane-side macro by the
 specification's count (*Tracks over the macros*), and the row band above carries only some of
 them, so a real cut needs fewer crossing nets, not other places for the same cells.
 
@@ -220,7 +221,16 @@ record-9 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``a8b
       setup_slack_ns=0.023548 hold_slack_ns=0.014078 timed_endpoints=78178 exceptions=5
 
 Every own check, report and the final proof (32.2 s) passed after it, as did the steady-tile power
-and the timing and power at 1.0 GHz.
+and the timing and power at 1.0 GHz. release-7 is ``make signoff`` with the release bars on a clean
+checkout of ``2ace097``, which adds this record's figures and the documents to ``a8bcfc8``:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks, reports and final proof (24.2 s) passed, and its DEF, SPEF, netlist, Liberty,
+LEF, SDC and reports equal those of record-9; the GDS differs in its time stamps only.
 
 ===========================================  ======================  ======================
 Figure                                       release 1.4 (record-8)  release 1.5 (record-9)
@@ -250,3 +260,50 @@ The shorter die costs nothing in timing, power or cells. Setup gains 6.9 ps at S
 allowed), because five leaves of input registers now hang on their own feeds and the tree's mean
 moved 7.4 ps earlier at SS. Over ``a2`` the routed M6 share and the global route's overflow rose,
 and that target stays open, as above.
+
+DRC over the die
+----------------
+
+The sign-off's drc check runs the deck on 82 of the die's 407 windows of 10 um a run, drawn with a
+weight on signal wires. Besides its own draw in record-9 we ran it with seeds 1 to 12 on the
+release layout, each with its own output folder and beside the other work, and
+``scripts/drc_windows.py`` found each run's windows and tallied them:
+
+::
+
+    softshell_dce_full: 82 windows, 82 new, 82 of 407 so far, 0 markers beyond the stock rules, 46740 stock markers
+    drc_seed1: 82 windows, 46 new, 128 of 407 so far, 0 markers beyond the stock rules, 48360 stock markers
+    drc_seed2: 82 windows, 28 new, 156 of 407 so far, 0 markers beyond the stock rules, 46623 stock markers
+    drc_seed3: 82 windows, 27 new, 183 of 407 so far, 0 markers beyond the stock rules, 46235 stock markers
+    drc_seed4: 82 windows, 22 new, 205 of 407 so far, 0 markers beyond the stock rules, 47231 stock markers
+    drc_seed5: 82 windows, 14 new, 219 of 407 so far, 0 markers beyond the stock rules, 47019 stock markers
+    drc_seed6: 82 windows, 6 new, 225 of 407 so far, 0 markers beyond the stock rules, 48522 stock markers
+    drc_seed7: 82 windows, 8 new, 233 of 407 so far, 0 markers beyond the stock rules, 47667 stock markers
+    drc_seed8: 82 windows, 7 new, 240 of 407 so far, 0 markers beyond the stock rules, 48232 stock markers
+    drc_seed9: 82 windows, 8 new, 248 of 407 so far, 0 markers beyond the stock rules, 47192 stock markers
+    drc_seed10: 82 windows, 10 new, 258 of 407 so far, 0 markers beyond the stock rules, 46768 stock markers
+    drc_seed11: 82 windows, 6 new, 264 of 407 so far, 0 markers beyond the stock rules, 47023 stock markers
+    drc_seed12: 82 windows, 5 new, 269 of 407 so far, 0 markers beyond the stock rules, 47340 stock markers
+
+No window held a marker beyond the 13 rules that stock blocks break too. Together the 13 draws
+checked 269 of 407 windows (66.1%), marked ``#`` below, north up and west to the left:
+
+::
+
+    #.....##.#....######....########....#
+    ################################.....
+    #.##...##..####################.#....
+    #......##..###############..##.......
+    ...##...##..##############.#.#.....##
+    #...#...##.####################.#...#
+    ...#..###..#####.##########.##..###..
+    .##...####################..##..#....
+    ......#.###.##############.##.#..##..
+    .####.#.##.################.#....###.
+    ...#...##..###################..##..#
+
+The draws brought fewer new windows each time, from 46 in the first seed to 5 to 10 in the last
+ones. The 138 windows never drawn lie over the SRAM clusters and the end regions, where few
+signal wires run. Together they hold 12.9% of the signal wire (70,681 of 548,615 um), and 116 of
+them hold under 1,000 um each, against 1,348 um in an average window (``drc_windows.py --wires``).
+The weighted draw reaches them rarely, so DRC over the whole die stays open.

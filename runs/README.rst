@@ -94,6 +94,8 @@ area-6          3329ed3  sign-off timing, 909    +23.5     0       +14.1     498
 area-7          3329ed3  ECO, routed, 909        met       0       +14.3     278       0      -       Area recovery at 1.1 GHz
 area-8          7999969  ECO, routed, 909        met       0       +14.4     1,740     0      -       Area recovery at 1.1 GHz
 record-9        a8bcfc8  sign-off, PASS          +23.5     0       +14.1     0         0      9,551   Area recovery at 1.1 GHz
+release-7       2ace097  release, PASS           +23.5     0       +14.1     0         0      9,551   Area recovery at 1.1 GHz
+draws-6         a8bcfc8  DRC draws               -         -       -         -         0      -       Area recovery at 1.1 GHz
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

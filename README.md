@@ -61,7 +61,7 @@ estimates.
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2); routed at most 53.6% (b1) and 54.7% (a2) from 1.5 | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | routed 50.7% (b1), 56.6% (a2, open); flow's global route 5 and 417 of 498 overflowed edges | global-route map, `make congestion-report`; routed, `make m6-routed` |
-| DRC, LVS | clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | 0 markers beyond stock rules in four draws (183 of 407 windows), LVS clean | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | 0 markers beyond stock rules in 13 draws (269 of 407 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -79,10 +79,11 @@ What is open or qualified:
   crossing nets. The map of the viewer's own global route, which stops after five rounds, reads
   94.4% over `a2` and 84.1% over `b1` and is not a measure.
 - DRC runs on 82 of the die's 407 windows a run, drawn by the sign-off command with a weight on
-  signal wires. The sign-off's own draw and seeds 1 to 3 on the release 1.5 layout reached 183
-  windows (45.0%); no draw found a marker beyond the stock rules. The windows never drawn lie over the
-  SRAM clusters and the end regions, where few signal wires run, so DRC over the whole die stays
-  open (run record *Area recovery at 1.1 GHz*).
+  signal wires. The sign-off's own draw and seeds 1 to 12 on the release 1.5 layout reached 269
+  windows (66.1%), and no draw found a marker beyond the stock rules. The 138 windows never drawn lie
+  over the SRAM clusters and the end regions and hold 12.9% of the signal wire, most of them under
+  1,000 um each, so the draws reach them rarely and DRC over the whole die stays open (run record
+  *Area recovery at 1.1 GHz*).
 - The sequential proof of the release 1.4 RTL against the frozen RTL of `5cca401` (`make
   seq-equiv`) ended undecided within 1,800 s and 2,300 s, while the same harness proves the release
   1.3 RTL equal in 518 s. The RTL rests on the locked testbench with the assertions on every held
@@ -120,9 +121,13 @@ pins. The project's sign-off configuration adds a die-area goal of 36,200 um2. T
 [integration notes](doc/integration.rst) give the new outline, pins, clock arrivals, port timing and
 power of both bins.
 
-Release 1.5 is the commit that adds the recorded figures and documents to `a8bcfc8`; its `make
-signoff` on a clean checkout runs the sign-off command with the release bars (`--release`, nothing
-open) and compares the figures with `runs/signoff.csv`.
+Release 1.5 is commit `2ace097`, which adds the recorded figures and documents to `a8bcfc8`. Its
+`make signoff` on a clean checkout ran the sign-off command with the release bars (`--release`,
+nothing open), compared the figures with `runs/signoff.csv`, and ended in **SIGNOFF PASS** (29
+checks passed), with every own check, report, the final proof, the steady-tile power and the timing
+and power at 1.0 GHz passing after it (release-7, run record *Area recovery at 1.1 GHz*). Its
+figures and reports equal those of the recording run in the table above, and its views too but for
+the GDS's time stamps.
 
 Releases 1.1 to 1.4 stay buildable from their commits: in a clean clone, `git checkout 73290a8`,
 `0c1fc50`, `d22e57b` or `7b2494c` and `make signoff` rebuild them with their own RTL, flow,
@@ -242,7 +247,7 @@ gates, port timing, hold margin, power, IR share, outline and pins.
 | `tests/` | model tests, case generator and generated cases, lane unit bench, own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
-| `scripts/` | the project's own checks of the layout (floorplan, fanout, Vt share, scan chains), the port summary of the Liberty views, the census of added cells, the hold shift, Vt, power and SRAM congestion reports, the check of the steady power window and the tally of DRC windows |
+| `scripts/` | the project's own checks of the layout (floorplan, fanout, Vt share, scan chains), the port summary of the Liberty views, the census of added cells, the cell area by floorplan region, the hold shift, Vt, power and SRAM congestion reports, the routed M6 use over each SRAM, the check of the steady power window and the tally of DRC windows |
 | `signoff/` | sign-off configuration and locked limits (a `pending` list holds open items when there are any) |
 | `runs/` | table of runs, run records, pictures and sign-off figures |
 | `tools/` | the synthesis, layout, simulation and equivalence tools, their versions and commands |
@@ -258,13 +263,14 @@ ASAP7 platform under `$FLOW_HOME`. Results go to `build/`.
 | `make ci` | the test command: model tests, case check, lane bench, bench with coverage and mutants, flow through placement, equivalence, early sign-off, fanout |
 | `make place` | synthesis, floorplan, scan and placement |
 | `make route final views` | clock tree, routing, ECO, GDS and the hand-off views in `build/softshell_dce/views/` |
-| `make signoff` | everything from a clean build, one whole sign-off run with the release bars, the own checks (the scan shift and chain check on the routed design), the clock, path, setup budget, view, census, hold-shift, Vt and congestion reports, the proof of the final netlist, the steady-tile power, the sign-off's timing and power at 1.0 GHz and the power report; `SIGNOFF_FLAGS=--record` records the figures instead |
+| `make signoff` | everything from a clean build, one whole sign-off run with the release bars, the own checks (the scan shift and chain check on the routed design), the clock, path, setup budget, view, census, hold-shift, Vt, congestion, routed M6 and region reports, the proof of the final netlist, the steady-tile power, the sign-off's timing and power at 1.0 GHz and the power report; `SIGNOFF_FLAGS=--record` records the figures instead |
 | `make own-checks` | four-state reset, latency, SLVT share, scan shift, fanout |
 | `make clock-report path-report view-report` | clock insertion and skew, worst routed paths of both modes, port timing of the Liberty views |
 | `make setup-budget bin-1000` | worst setup paths at SS taken apart by cell, wire, clock and setup time; the sign-off's slack and power checks of the same layout at 1,000 ps with the bench at 1.0 ns, in `build/signoff/softshell_dce_1000` |
 | `make power-steady tile-window power-report` | the sign-off's power check over the steady tiles alone, the check of its window against the bench's tile times, and power by kind, unit, tree level and gate with each register group's activity |
 | `make vt-report congestion-report` | cells and TT leakage by threshold voltage, SLVT cells by unit and hold at the ends they feed; mean M6 congestion over each SRAM |
-| `make census hold-shift` | cells added by the layout flow by kind, stage and load; hold slack from placement to routing and from the flow to the sign-off |
+| `make m6-routed region-area` | the share of M6 tracks that the detailed routes use over each SRAM, with the flow's overflowed gcell edges over it; cell area by floorplan region and kind against the rows |
+| `make census hold-shift` | cells added by the layout flow by kind, stage and load, and the hold cells on each input port's path; hold slack from placement to routing and from the flow to the sign-off |
 | `make equiv-final` | proof of the final netlist against the RTL |
 | `make setup-stages load-use` | the sign-off's worst setup ends timed at the tree stage and on the final database; loads, uses and changes of register groups over the workload, priced with the sign-off's power run |
 | `make seq-equiv` | sequential proof of the RTL against the frozen RTL of `5cca401` from reset, with a 1,800 s budget (ends undecided on release 1.4) |
