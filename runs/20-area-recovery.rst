@@ -265,7 +265,7 @@ DRC over the die
 ----------------
 
 The sign-off's drc check runs the deck on 82 of the die's 407 windows of 10 um a run, drawn with a
-weight on signal wires. Besides its own draw in record-9 we ran it with seeds 1 to 12 on the
+weight on signal wires. Besides its own draw in record-9 we ran it with seeds 1 to 15 on the
 release layout, each with its own output folder and beside the other work, and
 ``scripts/drc_windows.py`` found each run's windows and tallied them:
 
@@ -284,26 +284,29 @@ release layout, each with its own output folder and beside the other work, and
     drc_seed10: 82 windows, 10 new, 258 of 407 so far, 0 markers beyond the stock rules, 46768 stock markers
     drc_seed11: 82 windows, 6 new, 264 of 407 so far, 0 markers beyond the stock rules, 47023 stock markers
     drc_seed12: 82 windows, 5 new, 269 of 407 so far, 0 markers beyond the stock rules, 47340 stock markers
+    drc_seed13: 82 windows, 6 new, 275 of 407 so far, 0 markers beyond the stock rules, 47365 stock markers
+    drc_seed14: 82 windows, 2 new, 277 of 407 so far, 0 markers beyond the stock rules, 47433 stock markers
+    drc_seed15: 82 windows, 4 new, 281 of 407 so far, 0 markers beyond the stock rules, 48454 stock markers
 
-No window held a marker beyond the 13 rules that stock blocks break too. Together the 13 draws
-checked 269 of 407 windows (66.1%), marked ``#`` below, north up and west to the left:
+No window held a marker beyond the 13 rules that stock blocks break too. Together the 16 draws
+checked 281 of 407 windows (69.0%), marked ``#`` below, north up and west to the left:
 
 ::
 
-    #.....##.#....######....########....#
+    #.....####....######....########....#
     ################################.....
     #.##...##..####################.#....
     #......##..###############..##.......
-    ...##...##..##############.#.#.....##
+    ...##...##..##############.###.....##
     #...#...##.####################.#...#
-    ...#..###..#####.##########.##..###..
-    .##...####################..##..#....
-    ......#.###.##############.##.#..##..
+    ...#..####.################.##..###..
+    .###..####################..##..#.#..
+    ......#.#######################..##..
     .####.#.##.################.#....###.
-    ...#...##..###################..##..#
+    ...#...##..####################.#####
 
-The draws brought fewer new windows each time, from 46 in the first seed to 5 to 10 in the last
-ones. The 138 windows never drawn lie over the SRAM clusters and the end regions, where few
-signal wires run. Together they hold 12.9% of the signal wire (70,681 of 548,615 um), and 116 of
+The draws brought fewer new windows each time, from 46 in the first seed to 2 to 6 in the last
+ones. The 126 windows never drawn lie over the SRAM clusters and the end regions, where few
+signal wires run. Together they hold 10.6% of the signal wire (58,130 of 548,615 um), and 111 of
 them hold under 1,000 um each, against 1,348 um in an average window (``drc_windows.py --wires``).
 The weighted draw reaches them rarely, so DRC over the whole die stays open.

@@ -61,7 +61,7 @@ estimates.
 | Pins | input stream west, output stream east, none on long edges | as required | as required | as required | floorplan check |
 | Layers | signals M1 to M7, M8 and M9 power | signals M2 to M7 | signals M2 to M7 | signals M2 to M7 | sign-off routing |
 | M6 over the lane-side macros | about 70% (plan), at most about 81% (1.1), about 82% (from 1.2); routed at most 53.6% (b1) and 54.7% (a2) from 1.5 | 79.5% (b1), 80.5% (a2); routed 52.0%, 53.7% | not measured on the map (open, see below); routed 53.6% (b1), 55.9% (a2) | routed 50.7% (b1), 56.6% (a2, open); flow's global route 5 and 417 of 498 overflowed edges | global-route map, `make congestion-report`; routed, `make m6-routed` |
-| DRC, LVS | clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | 0 markers beyond stock rules in 13 draws (269 of 407 windows), LVS clean | sign-off, DRC draws in runs/ |
+| DRC, LVS | clean | the same in five draws (216 of 451 windows), LVS clean | 0 markers beyond stock rules in five draws (206 of 451 windows), LVS clean | 0 markers beyond stock rules in 16 draws (281 of 407 windows), LVS clean | sign-off, DRC draws in runs/ |
 
 What is open or qualified:
 
@@ -79,9 +79,9 @@ What is open or qualified:
   crossing nets. The map of the viewer's own global route, which stops after five rounds, reads
   94.4% over `a2` and 84.1% over `b1` and is not a measure.
 - DRC runs on 82 of the die's 407 windows a run, drawn by the sign-off command with a weight on
-  signal wires. The sign-off's own draw and seeds 1 to 12 on the release 1.5 layout reached 269
-  windows (66.1%), and no draw found a marker beyond the stock rules. The 138 windows never drawn lie
-  over the SRAM clusters and the end regions and hold 12.9% of the signal wire, most of them under
+  signal wires. The sign-off's own draw and seeds 1 to 15 on the release 1.5 layout reached 281
+  windows (69.0%), and no draw found a marker beyond the stock rules. The 126 windows never drawn lie
+  over the SRAM clusters and the end regions and hold 10.6% of the signal wire, most of them under
   1,000 um each, so the draws reach them rarely and DRC over the whole die stays open (run record
   *Area recovery at 1.1 GHz*).
 - The sequential proof of the release 1.4 RTL against the frozen RTL of `5cca401` (`make
@@ -112,8 +112,9 @@ What is open or qualified:
 
 Release 1.5 recovers 4,014 um2 of die area, 10% of release 1.4's, at the 1.1 GHz grade, on the RTL,
 synthesis, testbench, limits, modes and constraints of release 1.4 (run record *Area recovery at
-1.1 GHz*). The outline is 360.18 x 100.44 um with the same height, so the top gives the block 40 um
-less length; the pins stay on the short edges, and the supply pins are 17 M9 straps of each supply.
+1.1 GHz*). The outline is 360.18 x 100.44 um with the same height, so the top gives the block about
+40 um less length. The pins stay on the short edges, and the supply pins are 17 M9 straps of each
+supply.
 Each end strip has an M5 pair of its own, and the floorplan stage fails if any row segment lacks a
 strap of either supply. The loader's input registers on five of their sixteen leaves are clocked
 from an earlier feed of the tree, which gains them hold against the shorter wires from the west
