@@ -23,6 +23,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# The cell derate does not reach the SRAM's setup and hold checks, so they get one of their own. Both are
+# 10% larger, and the hold check takes the early factor, so 0.90 there would shrink it.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -56,3 +56,25 @@ foreach {delay scene title} $kinds {
     report_checks -to $gate_pins -path_delay $delay -scene $scene -group_path_count 3 -endpoint_path_count 1 -format end >> $report
     report_checks -to $gate_pins -path_delay $delay -scene $scene -fields {fanout slew} -digits 1 >> $report
 }
+
+# SRAM inputs
+# The library setup and hold lines show the SRAM's check values with the derate of both modes applied.
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $pin name] ne "clk"} { lappend sram_inputs $pin }
+    }
+}
+if {![llength $sram_inputs]} { error "no $macro_master input pins" }
+set kinds {
+    max ss "setup, func, SS"
+    min ff "hold, func, FF"
+}
+foreach {delay scene title} $kinds {
+    set handle [open $report a]
+    puts $handle "== SRAM inputs, $title"
+    close $handle
+    report_checks -to $sram_inputs -path_delay $delay -scene $scene -group_path_count 3 -endpoint_path_count 1 -format end >> $report
+    report_checks -to $sram_inputs -path_delay $delay -scene $scene -fields {slew} -digits 1 >> $report
+}
