@@ -99,9 +99,20 @@ foreach inst [$block getInsts] {
 
 # Pins
 # The input stream faces the registration unit to the west and the output stream the write DMA to the east,
-# each with both directions of its handshake. Clock, reset and scan inputs enter from the west.
+# each with both directions of its handshake. Clock, reset and scan inputs enter from the west. The outputs
+# keep to the band above the macros, between the top macro's halo and the core's north edge.
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+set macro_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, double([[$inst getBBox] yMax]) / $dbu)}]
+    }
+}
+set band_low [expr {$macro_top + $macro_halo}]
+set band_high [expr {$core_margin_y + $height}]
+puts "outputs between y = [format %.2f $band_low] and [format %.2f $band_high] um"
+set_io_pin_constraint -pin_names [get_ports $east_outputs] -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names [get_ports $east_inputs] -region right:*
 place_pins -hor_layers $pin_layer -ver_layers $pin_layer_vertical -exclude top:* -exclude bottom:*
 
 # Taps

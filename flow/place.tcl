@@ -10,6 +10,39 @@ set_routing_layers -signal $signal_layer_low-$signal_layer_high
 # then reached the same slack with about 2,000 fewer cells in all.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# Lane units back from the channels
+# The global placer spreads the lane region's units across the lane-side macros into the channels beyond,
+# where only M6 runs east and west over a macro. With the outputs in the band it pulled about 390 packer
+# cells into ch2, and 118 packer nets crossed a2. Cells of those units that land beside the macros are
+# moved back to the lane region's edge at the same height, and the legalizer spreads them there.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set west_macros {}
+set east_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    if {[regexp {(^|[./])[ab][01]([./]|$)} [$inst getName]]} { lappend west_macros $inst } else { lappend east_macros $inst }
+}
+set lane_west [expr {[tcl::mathfunc::max {*}[lmap inst $west_macros { [$inst getBBox] xMax }]] + $halo}]
+set lane_east [expr {[tcl::mathfunc::min {*}[lmap inst $east_macros { [$inst getBBox] xMin }]] - $halo}]
+set band_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [concat $west_macros $east_macros] { [$inst getBBox] yMax }]] + $halo}]
+set returned 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(g_lane|gather|sequencer|packer)[./\[\\]} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$y + [[$inst getMaster] getHeight] > $band_bottom} continue
+    if {$x + $width / 2 < $lane_west} {
+        $inst setLocation $lane_west $y
+        incr returned
+    } elseif {$x + $width / 2 > $lane_east} {
+        $inst setLocation [expr {$lane_east - $width}] $y
+        incr returned
+    }
+}
+puts "lane units: $returned cells moved back from beside the macros"
+
 source flow/scan_stitch.tcl
 
 # Port buffers, then electrical and setup repair on placement wires

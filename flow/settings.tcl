@@ -25,7 +25,10 @@ set bank_channel 16.0
 set end_region 4.0
 set pin_layer M4
 set west_ports {clk rst_n in_valid in_ready in_data[*] scan_en scan_in[*]}
-set east_ports {out_valid out_ready out_data[*] out_first out_last scan_out[*]}
+# The outputs leave at the height of the row band above the macros, so that their wires pass the east
+# macros beside them rather than over them on M6. out_ready stays near the packer that it feeds.
+set east_outputs {out_valid out_data[*] out_first out_last scan_out[*]}
+set east_inputs {out_ready}
 set pin_layer_vertical M5
 
 # Routing layers
