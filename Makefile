@@ -74,6 +74,8 @@ FINAL_INPUTS = $(BUILD_DIR)/5_3_eco.def $(MODE_COMMON) flow/finish.tcl flow/repo
 VIEWS = $(addprefix $(BUILD_DIR)/views/$(DESIGN_TOP),.gds .lef .v .spef \
 	$(foreach mode,$(MODES),_$(mode).sdc _$(mode)_ss.lib _$(mode)_ff.lib))
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)_full
+SIGNOFF_SPEF_OUT ?= build/signoff/$(DESIGN)_parasitics
+SIGNOFF_SPEF = $(SIGNOFF_SPEF_OUT)/parasitics/SS.spef $(SIGNOFF_SPEF_OUT)/parasitics/FF.spef
 # A release run applies the release bars and compares its figures with runs/signoff.csv. The figures
 # are written by a run of their own (SIGNOFF_FLAGS=--record), since the command takes only one of the two.
 SIGNOFF_FLAGS ?= --release
@@ -84,7 +86,7 @@ route: $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/images/congestion.png
 eco: $(BUILD_DIR)/5_3_eco.def
 final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/images/layout.png $(BUILD_DIR)/images/units.png
 views: $(VIEWS)
-clock-report: $(BUILD_DIR)/reports/clock.txt
+clock-report: $(BUILD_DIR)/reports/clock.txt $(BUILD_DIR)/reports/clock_views.txt
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(DESIGN_TOP))
@@ -104,8 +106,15 @@ $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_eco.def FORCE
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.def FORCE
 	$(call content_stamp,$(BUILD_DIR)/final.def flow/gds_merge.py,$(PLATFORM_DIR) $(LAYOUT_VT))
 
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def FORCE
-	$(call content_stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(MODE_COMMON) flow/views.tcl flow/timing_view.tcl,$(DESIGN_TOP))
+$(BUILD_DIR)/views.stamp: $(SIGNOFF_SPEF) FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.def $(SIGNOFF_SPEF) $(MODE_COMMON) flow/views.tcl flow/timing_view.tcl,$(DESIGN_TOP))
+
+# The sign-off's own extraction of the final layout, in a run of its own, which the views are written from
+# and which is handed off, so that the top times the parasitics that the block was signed off with
+$(SIGNOFF_SPEF) &: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --only parasitics --out $(SIGNOFF_SPEF_OUT)
+	@test -s $(SIGNOFF_SPEF_OUT)/parasitics/SS.spef -a -s $(SIGNOFF_SPEF_OUT)/parasitics/FF.spef \
+		|| { echo "the sign-off's extraction wrote no SS or FF parasitics"; exit 1; }
 
 $(BUILD_DIR)/scan_chains_cts.txt: $(BUILD_DIR)/4_cts.def ;
 
@@ -158,6 +167,17 @@ $(BUILD_DIR)/reports/view_ports.txt: $(VIEWS) scripts/view_ports.py
 	$(PYTHON) scripts/view_ports.py --asynchronous rst_n $(filter %.lib,$(VIEWS)) > $@.new
 	mv $@.new $@
 	cat $@
+
+# Port table of the views against the budgets in both bins and modes, reconciled with the sign-off's own
+# port slack of each bin's run
+.PHONY: port-table
+port-table: $(VIEWS) $(BUILD_DIR)/reports/clock_views.txt scripts/port_table.py scripts/view_ports.py
+	$(PYTHON) scripts/port_table.py --views $(BUILD_DIR)/views --top $(DESIGN_TOP) --asynchronous rst_n \
+		--clock-views $(BUILD_DIR)/reports/clock_views.txt \
+		--signoff 909=$(SIGNOFF_OUT) --signoff 1000=$(BIN_1000_OUT) > $(BUILD_DIR)/reports/port_table.txt.new \
+		|| { cat $(BUILD_DIR)/reports/port_table.txt.new; exit 1; }
+	mv $(BUILD_DIR)/reports/port_table.txt.new $(BUILD_DIR)/reports/port_table.txt
+	cat $(BUILD_DIR)/reports/port_table.txt
 
 # Cells added by the layout flow, by kind, stage and what they drive, with area and leakage at TT
 census: $(BUILD_DIR)/reports/census.txt
@@ -244,24 +264,33 @@ $(BUILD_DIR)/reports/paths.txt: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef f
 	$(PNR_RUN) -log $(BUILD_DIR)/6_path_report.log flow/path_report.tcl > /dev/null \
 		|| { tail -20 $(BUILD_DIR)/6_path_report.log; exit 1; }
 
-$(BUILD_DIR)/reports/clock.txt: $(BUILD_DIR)/final.def flow/clock_report.tcl flow/clock_gates.tcl
-	CLOCK_SPEF=$(BUILD_DIR)/final.spef $(PNR_RUN) -log $(BUILD_DIR)/6_clock_report.log flow/clock_report.tcl > /dev/null \
-		|| { grep -E '^FAIL' $(BUILD_DIR)/6_clock_report.log; exit 1; }
+# Clock arrivals on the sign-off's extraction, with the input drivers of the constraints and on the views'
+# basis without them
+$(BUILD_DIR)/reports/clock.txt $(BUILD_DIR)/reports/clock_views.txt &: $(BUILD_DIR)/final.def $(SIGNOFF_SPEF) \
+		flow/clock_report.tcl flow/clock_gates.tcl constraints/func.sdc
+	for basis in block views; do \
+		report=$(BUILD_DIR)/reports/clock$$(test $$basis = views && echo _views).txt; \
+		CLOCK_BASIS=$$basis CLOCK_REPORT=$$report CLOCK_SPEF=$(SIGNOFF_SPEF_OUT)/parasitics/SS.spef \
+			$(PNR_RUN) -log $(BUILD_DIR)/6_clock_report_$$basis.log flow/clock_report.tcl > /dev/null \
+			|| { grep -E '^FAIL|Error' $(BUILD_DIR)/6_clock_report_$$basis.log; exit 1; }; \
+	done
 
 # One mode and one corner a session for the Liberty views
 $(VIEWS) &: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/final.gds
 	rm -rf $(BUILD_DIR)/views
-	$(PNR_RUN) -log $(BUILD_DIR)/7_views.log flow/views.tcl > /dev/null \
+	VIEW_SPEF_DIR=$(SIGNOFF_SPEF_OUT)/parasitics $(PNR_RUN) -log $(BUILD_DIR)/7_views.log flow/views.tcl > /dev/null \
 		|| { tail -20 $(BUILD_DIR)/7_views.log; exit 1; }
 	for mode in $(MODES); do \
 		for corner in ss ff; do \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/7_view_$${mode}_$$corner.log \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(SIGNOFF_SPEF_OUT)/parasitics $(PNR_RUN) -log $(BUILD_DIR)/7_view_$${mode}_$$corner.log \
 				flow/timing_view.tcl > /dev/null \
 				|| { tail -20 $(BUILD_DIR)/7_view_$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN_TOP).gds
-	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/$(DESIGN_TOP).spef
+	cmp -s $(SIGNOFF_SPEF) \
+		|| { echo "the SS and FF extractions differ, and the views hand off one SPEF"; exit 1; }
+	cp $(SIGNOFF_SPEF_OUT)/parasitics/SS.spef $(BUILD_DIR)/views/$(DESIGN_TOP).spef
 
 # The 1.0 GHz bin: sign-off timing and power of the same layout at 1,000 ps, with the workload run at
 # that period, in a run of its own
@@ -270,10 +299,10 @@ BIN_1000_OUT ?= build/signoff/$(DESIGN)_1000
 bin-1000:
 	FUNC_PERIOD_PS=1000 $(SIGNOFF_RUN) signoff/$(DESIGN)_1000.toml --only slack,power --out $(BIN_1000_OUT)
 
-# Power over the steady tiles alone, and the check that its window matches the bench's tile times
+# Power and IR drop over the steady tiles alone, and the check that its window matches the bench's tile times
 STEADY_OUT ?= build/signoff/$(DESIGN)_steady
 power-steady:
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_steady.toml --only power --out $(STEADY_OUT)
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_steady.toml --only power,ir --out $(STEADY_OUT)
 
 TILE_WINDOW_DIR = $(CHECK_DIR)/tile_window
 tile-window: $(DESIGN_JSON) scripts/tile_window.sv scripts/check_tile_window.py $(SRAM_MODEL) $(CLOCK_GATE_MODEL)
@@ -350,7 +379,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks chains-final clock-report path-report setup-budget view-report census hold-shift vt-report \
-		congestion-report m6-routed region-area equiv-final tile-window bin-1000 power-steady power-report setup-stages \
+		congestion-report m6-routed region-area equiv-final tile-window bin-1000 port-table power-steady power-report setup-stages \
 		SCAN_DEF=$(BUILD_DIR)/final.def SCAN_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt || status=1; \
 	exit $$status
 

@@ -4,9 +4,28 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_d
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : "ss ff"}]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build_dir/reports/clock.txt"}]
+set basis [expr {[info exists ::env(CLOCK_BASIS)] ? $::env(CLOCK_BASIS) : "block"}]
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+
+# Constraints
+# On the views' basis the clock port has no driving cell, as in the Liberty views, whose arcs count from the
+# clk pin. The block's own timing and the sign-off drive every input, clk included, with a buffer.
+if {$basis eq "views"} {
+    set source [open constraints/func.sdc]
+    set sdc_file [file rootname $report_file]_func_no_drivers.sdc
+    set handle [open $sdc_file w]
+    foreach line [split [read $source] \n] {
+        if {![string match set_driving_cell* [string trim $line]]} { puts $handle $line }
+    }
+    close $handle
+    close $source
+    read_sdc $sdc_file
+} elseif {$basis eq "block"} {
+    read_sdc constraints/func.sdc
+} else {
+    error "unknown basis $basis (block or views)"
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -26,10 +45,15 @@ set failures {}
 set lines {}
 
 # Clock arrival at a pin: midway between early and late, in ps
-proc arrival {pin corner} {
+proc early_late {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
-    expr {($early + $late) / 2.0}
+    list $early $late
+}
+proc arrival {pin corner} {
+    set times [early_late $pin $corner]
+    if {$times eq ""} { return "" }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
 }
 
 # Insertion and skew over the register clock pins
@@ -40,17 +64,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[$inst getMaster] isBlock]} continue
     lappend registers $pin
 }
-lappend lines [format "%-6s %8s %10s %10s %10s %9s" corner sinks min_ps max_ps mean_ps skew_ps]
+lappend lines [format "%-6s %8s %10s %10s %10s %9s %11s %11s" corner sinks min_ps max_ps mean_ps skew_ps \
+    early_mean late_mean]
 foreach corner $corners {
     if {$corner ni $defined} {
         lappend failures "corner $corner is not defined (defined: $defined)"
         continue
     }
     set times {}
+    set earlies {}
+    set lates {}
     foreach pin $registers {
-        set time [arrival $pin $corner]
-        if {$time ne ""} {
+        set both [early_late $pin $corner]
+        if {$both ne ""} {
+            lassign $both early late
+            set time [expr {($early + $late) / 2.0}]
             lappend times $time
+            lappend earlies $early
+            lappend lates $late
             dict set register_times $corner $pin $time
         }
     }
@@ -64,7 +95,10 @@ foreach corner $corners {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend lines [format "%-6s %8d %10.1f %10.1f %10.1f %9.1f" $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+    set early_mean [expr {[tcl::mathop::+ {*}$earlies] / [llength $earlies]}]
+    set late_mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    lappend lines [format "%-6s %8d %10.1f %10.1f %10.1f %9.1f %11.1f %11.1f" $corner [llength $times] $low $high $mean \
+        [expr {$high - $low}] $early_mean $late_mean]
 }
 
 # Insertion by branch: registers on the free tree, behind each gate of the RTL, and behind the gates
@@ -154,6 +188,7 @@ foreach corner $corners {
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle "clock report of $database"
+puts $handle "basis: $basis ([expr {$basis eq "views" ? "no driving cell on any input" : "the functional constraints' input drivers"}]), parasitics [expr {$spef eq "" ? "estimated" : $spef}]"
 puts $handle "arrivals are midway between early and late, in ps"
 foreach line $lines { puts $handle $line }
 foreach failure $failures { puts $handle "FAIL: $failure" }

@@ -22,7 +22,8 @@ foreach vt $vt_list {
 }
 read_liberty $platform/lib/NLDM/${macro_master}.lib
 read_db $build_dir/6_final.odb
-read_spef $build_dir/final.spef
+# The sign-off's own extraction of this corner
+read_spef $::env(VIEW_SPEF_DIR)/$tag.spef
 
 # Constraints without the port drivers
 # The model would count the clock port's driving cell into every arc, so the top would read hold from the

@@ -4,7 +4,7 @@ source flow/modes.tcl
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_modes
-read_spef $build_dir/final.spef
+read_spef $::env(VIEW_SPEF_DIR)/SS.spef
 file mkdir $build_dir/views
 
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$top.lef
