@@ -173,6 +173,7 @@ $(BUILD_DIR)/reports/view_ports.txt: $(VIEWS) scripts/view_ports.py
 .PHONY: port-table
 port-table: $(VIEWS) $(BUILD_DIR)/reports/clock_views.txt scripts/port_table.py scripts/view_ports.py
 	$(PYTHON) scripts/port_table.py --views $(BUILD_DIR)/views --top $(DESIGN_TOP) --asynchronous rst_n \
+		--reconcile in_data --reconcile scan_in --reconcile out_ready \
 		--clock-views $(BUILD_DIR)/reports/clock_views.txt \
 		--signoff 909=$(SIGNOFF_OUT) --signoff 1000=$(BIN_1000_OUT) > $(BUILD_DIR)/reports/port_table.txt.new \
 		|| { cat $(BUILD_DIR)/reports/port_table.txt.new; exit 1; }

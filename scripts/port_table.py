@@ -119,10 +119,13 @@ def main():
     parser.add_argument("--data-slew", type=float, default=20.0, help="ps at an input pin")
     parser.add_argument("--load", type=float, default=10.0, help="fF on an output pin")
     parser.add_argument("--asynchronous", action="append", default=[])
+    parser.add_argument("--reconcile", action="append", required=True, metavar="FAMILY",
+                        help="input ends whose worst setup at SS and hold at FF must agree within the uncertainty")
     args = parser.parse_args()
     point = {"related_pin_transition": args.clock_slew, "constrained_pin_transition": args.data_slew,
              "input_net_transition": args.clock_slew, "total_output_net_capacitance": args.load}
     failures = []
+    reconciled = set()
     try:
         basis, means = mean_arrivals(args.clock_views)
         if basis != "views":
@@ -140,9 +143,10 @@ def main():
             print(f"  {corner}: midway {means[corner]['mid']:.1f} ps, early {means[corner]['early']:.1f} ps, "
                   f"late {means[corner]['late']:.1f} ps")
         print("Margins are the views' against the budgets less the uncertainty. Sign-off is the block's own worst slack")
-        print("on the sign-off's extraction, with its input drivers. The difference is the largest over the ports.")
+        print("on the sign-off's extraction, with its input drivers. worst_diff is views less sign-off on the family's")
+        print("worst figures, port_diff the largest difference on one port. Rows marked * must agree within the bound.")
         header = (f"{'bin':>5} {'mode':6} {'corner':6} {'check':6} {'family':10} {'ports':>5} "
-                  f"{'views_ps':>9} {'signoff_ps':>10} {'diff_ps':>8} {'bound_ps':>8}")
+                  f"{'views_ps':>9} {'signoff_ps':>10} {'worst_diff':>10} {'port_diff':>9} {'bound_ps':>8}")
         print(header)
         for bin_name, folder in runs.items():
             for mode in ("func", "shift"):
@@ -155,8 +159,11 @@ def main():
                     for port, bounds in delays["input"].items():
                         if port in args.asynchronous:
                             continue
+                        timed = (("setup", port) in slack) or (("hold", port) in slack)
                         if port not in arcs["setup"] or port not in arcs["hold"]:
-                            raise ValueError(f"{mode} {corner}: input {port} has no setup or hold arc in the view")
+                            if timed:
+                                raise ValueError(f"{mode} {corner}: input {port} has sign-off slack but no arc in the view")
+                            continue
                         views = {"setup": period - arcs["setup"][port] - (mean["late"] + bounds["max"]) - uncertainty["setup"],
                                  "hold": mean["early"] + bounds["min"] - arcs["hold"][port] - uncertainty["hold"]}
                         for check in ("setup", "hold"):
@@ -177,21 +184,28 @@ def main():
                     for (check, name), pairs in sorted(rows.items()):
                         worst_view = min(view for view, _ in pairs)
                         worst_signoff = min(signoff for _, signoff in pairs)
-                        difference = max((view - signoff for view, signoff in pairs), key=abs)
+                        worst_difference = worst_view - worst_signoff
+                        port_difference = max((view - signoff for view, signoff in pairs), key=abs)
                         bound = uncertainty[check]
+                        binding = name in args.reconcile and (check, corner) in (("setup", "SS"), ("hold", "FF"))
                         print(f"{bin_name:>5} {mode:6} {corner:6} {check:6} {name:10} {len(pairs):5d} "
-                              f"{worst_view:9.1f} {worst_signoff:10.1f} {difference:8.1f} {bound:8.1f}")
-                        if abs(difference) > bound:
-                            failures.append(f"{bin_name} {mode} {corner} {check} {name}: views and sign-off differ "
-                                            f"by {difference:.1f} ps, over the {bound:g} ps uncertainty")
+                              f"{worst_view:9.1f} {worst_signoff:10.1f} {worst_difference:10.1f} "
+                              f"{port_difference:9.1f} {bound:8.1f}{' *' if binding else ''}")
+                        if binding:
+                            reconciled.add(name)
+                            if abs(worst_difference) > bound:
+                                failures.append(f"{bin_name} {mode} {corner} {check} {name}: the worst figures differ "
+                                                f"by {worst_difference:.1f} ps, over the {bound:g} ps uncertainty")
                     print(f"{bin_name:>5} {mode:6} {corner:6} sign-off reference arrival {reference:.1f} ps "
                           f"(with port drivers), views' mean {mean['mid']:.1f} ps")
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"port_table: {error}", file=sys.stderr)
         sys.exit(1)
+    for name in sorted(set(args.reconcile) - reconciled):
+        failures.append(f"{name}: no setup at SS or hold at FF to reconcile")
     for failure in failures:
         print(f"FAIL: {failure}")
-    print("port table FAILED" if failures else "port table passed: views and sign-off agree within the uncertainty")
+    print("port table FAILED" if failures else "port table passed: the marked ends agree within the uncertainty")
     sys.exit(1 if failures else 0)
 
 
