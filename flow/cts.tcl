@@ -369,6 +369,37 @@ set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
+
+# Cells that drive nothing
+# A leaf buffer whose registers all moved to an earlier feed, and an inverter that setup repair left
+# behind, drive no sink. They come out, and so does any cell that drives only them.
+set unloaded_count 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { incr loaded }
+        }
+        if {$outputs == 0 || $loaded} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        incr unloaded_count
+        set found 1
+    }
+}
+puts "unloaded cells: $unloaded_count removed"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -12,6 +12,24 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Every cell but a macro drives a sink through at least one output.
+set unloaded {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} { incr loaded }
+    }
+    if {$outputs && !$loaded} { lappend unloaded [$inst getName] }
+}
+if {[llength $unloaded]} {
+    error "[llength $unloaded] cells drive nothing, first [lindex $unloaded 0]"
+}
+
 # Database and DEF go out before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/final.def
