@@ -12,7 +12,10 @@ share of the power at 909 ps, and commit afe99d9 took in the settings of price-2
 column of trial-1 to trial-3, the layouts of the RTL with load enables; trial-1 had the power of
 trial-2, since the ECO of trial-2 only swapped one input buffer's threshold voltage. The area trials
 of release 1.5 ran in copies of the working tree over the commit given, area-2 to area-4 and area-8
-with placement code that was not kept, and area-6 without commit 7999969; there, WNS "met" means that
+with placement code that was not kept, and area-6 without commit 7999969, as did the trials of
+release 1.6: hand-2 without the lane units' move of 05704ed, and hand-3 with that move for the
+packer alone. Record-10 passed sign-off, but an own report stopped on cells that drove nothing,
+which commit 24ea7ff removes. In the area and hand trials, WNS "met" means that
 the flow's own timing found no setup miss at 909 ps, and overflow counts the gcell edges that the
 flow's global route left over their adjusted capacity (its congestion report), not over the real
 track capacity as in the other rows. Area is the standard-cell area without
@@ -96,9 +99,17 @@ area-8          7999969  ECO, routed, 909        met       0       +14.4     1,7
 record-9        a8bcfc8  sign-off, PASS          +23.5     0       +14.1     0         0      9,551   Area recovery at 1.1 GHz
 release-7       2ace097  release, PASS           +23.5     0       +14.1     0         0      9,551   Area recovery at 1.1 GHz
 draws-6         a8bcfc8  DRC draws               -         -       -         -         0      -       Area recovery at 1.1 GHz
+rebuild-4       2ace097  release 1.5, PASS       +23.5     0       +14.1     0         0      9,551   Hand-off corrections
+hand-1          aa4e4a8  ECO, routed, 909        met       0       +14.2     867       0      -       Hand-off corrections
+hand-2          05704ed  ECO, routed, 909        met       0       +14.2     145       0      -       Hand-off corrections
+hand-3          05704ed  ECO, routed, 909        met       0       +15.3     235       0      -       Hand-off corrections
+hand-4          05704ed  sign-off timing, 909    +23.0     0       +13.5     70        0      -       Hand-off corrections
+record-10       78a4cc2  sign-off, PASS          +23.0     0       +13.5     0         0      9,537   Hand-off corrections
+hand-5          24ea7ff  ECO, routed, 909        met       0       +14.2     66        0      -       Hand-off corrections
+record-11       24ea7ff  sign-off, PASS          +18.2     0       +13.3     0         0      9,536   Hand-off corrections
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-9; the congestion maps are the estimate of a route that stops after five rounds.
+from record-11; the congestion maps are the estimate of a route that stops after five rounds.
