@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 cases through it. A second review later added DR-12 to DR-14, and the review of the power
 recovery plan of release 1.3 added DR-15 to DR-19, and the review of the RTL power plan of
 release 1.4 added DR-20 to DR-23, and the review of the area recovery plan of release 1.5 added
-DR-24 to DR-27. Each row gives the failing case, the
+DR-24 to DR-27. A review of release 1.5 as handed off added DR-28 to DR-32, and the review of the
+plan that answered it DR-33 to DR-37. Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -235,3 +236,81 @@ fix now in the specification, and the test or run that covers it.
      - The project's sign-off configuration adds a goal of 36,200 um2 for ``die_area_um2``
        beside the specification's.
      - The sign-off's goals in every run.
+   * - DR-28
+     - The integration notes gave clock arrivals from the clock report, which drives every input,
+       ``clk`` included, with a buffer, and set them against Liberty views written without port
+       drivers. An input changing at the mean arrival was said to hold 45.0 ps longer than
+       ``out_ready`` needs at FF, while the block's own timing read 14.2 ps at the ``in_data``
+       ends.
+     - high
+     - The clock report also runs on the views' basis, without drivers and on the sign-off's
+       extraction, and gives the early and late mean arrivals. ``make port-table`` sets the
+       views' arcs against the budgets of both bins and modes and fails where the worst setup
+       at SS or hold at FF of ``in_data``, ``scan_in`` or ``out_ready`` differs from the
+       sign-off's own by more than the uncertainty.
+     - ``make port-table`` in the release 1.6 record, seen failing with the arrivals of the
+       release 1.5 notes (18.1 ps on ``in_data`` at FF).
+   * - DR-29
+     - The hand-off SPEF and the Liberty views came from the flow's extraction, while the
+       sign-off extracts with its own via resistances and read hold at FF up to 7.7 ps worse on
+       register ends.
+     - medium
+     - ``make views`` runs the sign-off's parasitics check in a run of its own, writes every
+       Liberty view from its extraction of the view's corner and hands that SPEF off. The target
+       fails if the SS and FF extractions differ.
+     - The views of the release 1.6 record and ``make port-table``.
+   * - DR-30
+     - Both modes derated the SRAM with ``-cell_delay`` only, which does not reach the setup and
+       hold values of its checks, so the 50 ps hold at FF was timed as 58 ps with the
+       uncertainty, not 63 ps.
+     - medium
+     - A check derate of 1.10, early and late, on the SRAM in both modes.
+     - The path report's SRAM input paths (library setup and hold 55.0 ps at SS and FF) and the
+       sign-off's slack in the release 1.6 record.
+   * - DR-31
+     - The README called DRC clean although 126 of the 407 windows, over the SRAM clusters and
+       both end strips, were never drawn, and the integration notes did not say so.
+     - medium
+     - The README's table and the integration notes give the windows drawn, and the run record
+       the map of the windows never drawn. The draws are repeated on each new layout.
+     - The 16 DRC draws on the release 1.6 layout.
+   * - DR-32
+     - The README had grown to 277 lines with six release histories, and its table mixed the
+       specification's targets with the project's release bars.
+     - low
+     - A short README with the specification's targets and the project's bars in separate tables,
+       and the history in the release notes.
+     - The README and the release notes.
+   * - DR-33
+     - Taking the core grid's M6 pairs off the lane-side SRAMs cannot lower the routed M6 figure,
+       which counts all 1,312 tracks over a macro, the tracks under the straps included.
+     - medium
+     - Dropped. Every M6 trial is judged by ``make m6-routed`` on the routed trial.
+     - The routed M6 figures of each trial in the release 1.6 record.
+   * - DR-34
+     - Without the M6 pairs over an SRAM no via joins its M5 grid to M7, so the SRAMs would float
+       and the grid, macro and LVS checks fail.
+     - high
+     - The pairs over the SRAMs stay.
+     - None needed.
+   * - DR-35
+     - Moving ``out_ready`` to the band with the outputs puts 38 to 97 um of wire on the block's
+       worst setup end (``packer.out_data``, +23.5 ps), which placement cannot judge.
+     - high
+     - Only the 75 outputs move to the band's height. ``out_ready`` stays at its loads' height,
+       and the move is judged on the routed trial.
+     - The routed trial's port timing and ``make m6-routed`` in the release 1.6 record.
+   * - DR-36
+     - The trials would be judged on overflow and setup alone, while the short outline's
+       placements needed 1,226 to 1,636 hold cells at the same settings, and the SRAM check derate
+       takes 5 ps from each SRAM input.
+     - medium
+     - Each trial is judged at the tree stage by the census against 1,500 hold cells and 56,500
+       placed cells before it is routed.
+     - The census of each trial in the release 1.6 record.
+   * - DR-37
+     - ``make power-steady`` ran the power check alone, so no IR figure existed at the steady
+       tiles' power.
+     - low
+     - The steady-tile run includes the IR check.
+     - The steady-tile run in the release 1.6 record.

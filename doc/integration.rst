@@ -7,9 +7,9 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.5, the recording sign-off run of commit
-``a8bcfc8`` on a clean checkout (record-9), and from the views and reports that the same build
-wrote (run record *Area recovery at 1.1 GHz*).
+Unless a figure says otherwise, it comes from release 1.6, the recording sign-off run of commit
+``24ea7ff`` on a clean checkout (record-11), and from the views and reports that the same build
+wrote (run record *Hand-off corrections*).
 
 Speed grades
 ------------
@@ -34,8 +34,8 @@ File                                Mode       Corner  Contents
 ``softshell_dce.gds``               both       all     layout, the SRAMs as references to an empty cell
 ``softshell_dce.lef``               both       all     abstract, pins and obstructions
 ``softshell_dce.v``                 both       all     netlist, scan chains stitched
-``softshell_dce.spef``              both       all     extracted parasitics (one set of RC rules serves both
-                                                       corners)
+``softshell_dce.spef``              both       all     the sign-off's own extraction (one set of RC rules,
+                                                       the same file at SS, FF and TT)
 ``softshell_dce_func.sdc``          func       all     functional constraints as applied to the netlist
 ``softshell_dce_shift.sdc``         shift      all     scan constraints as applied to the netlist
 ``softshell_dce_func_ss.lib``       func       SS      timing model, 0.63 V, 100 C
@@ -46,16 +46,22 @@ File                                Mode       Corner  Contents
 
 Each Liberty model is written in a session of its own mode and corner, so the fast model carries
 the fast clock-to-output. The models are written from the mode's constraints without the input
-driving cells, so the top's own drivers are counted once. The kit has no layout for
+driving cells, so the top's own drivers are counted once, and from the parasitics that the sign-off
+command extracted from the final layout. ``make views`` runs that extraction in a run of its own and
+hands the same SPEF off. The flow's own extraction differs in its via resistances, and views written
+from it gave about 3 ps more input hold at FF than the sign-off sees (run record *Hand-off
+corrections*). The kit has no layout for
 ``fakeram_256x128``, so the GDS carries the macro as a black box of that name.
 
 Outline and pins
 ----------------
 
-The outline is fixed. A new synthesis or an ECO of the block keeps it, and the placed-design
-check fails if it moves. Release 1.5 shortened it by 39.96 um against release 1.4 (400.14 um), with
-the same height, so the top's floorplan must give the block the new length. The LEF view gives
-each pin's place.
+The outline is that of release 1.5, which shortened it by 39.96 um against release 1.4
+(400.14 um) with the same height. Release 1.6 keeps it. The die and core are settings of the flow,
+so a new synthesis or an ECO of the block keeps them, and the placed-design check fails if they
+move. Release 1.6 moved the 75 outputs to the height of the row band above the macros, so that
+their wires pass the east macros beside them, while ``out_ready`` stays near the packer that it
+feeds. The LEF view gives each pin's place.
 
 =====================  ==================================================
 Item                   Value
@@ -65,7 +71,8 @@ core                   355.86 x 96.12 um, 2.16 um margin on every side
 signal pins            217, on M4
 west pins              141, from y = 0.78 to 99.66 um, at least
                        0.096 um apart
-east pins              76, from y = 0.97 to 50.60 um
+east pins              76: the outputs from y = 88.24 to 95.34 um,
+                       ``out_ready`` at y = 3.85 um
 west edge              ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,
                        ``in_data``, ``scan_en``, ``scan_in``
 east edge              ``out_valid``, ``out_ready``, ``out_data``,
@@ -83,28 +90,39 @@ Clock
 -----
 
 ``clk`` is the only clock, and its tree starts at the ``clk`` pin on the west edge. The top
-balances its own registers against the arrivals below, which are taken midway between early and
-late from the clock report on the routed design. A register or SRAM whose clock arrives earlier
-than the top's registers has less hold margin at the boundary, and one that arrives later has
-less setup margin.
+balances its own registers against the arrivals below. They are taken on the views' basis, with
+no driving cell on ``clk``, on the sign-off's extraction, as the Liberty views see them
+(``make clock-report``, ``clock_views.txt``). A register or SRAM whose clock arrives earlier than
+the top's registers has less hold margin at the boundary, and one that arrives later has less
+setup margin.
 
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               268.7 ps      160.5 ps
-latest register                 315.0 ps      190.3 ps
-mean over 14,767 registers      283.7 ps      171.8 ps
-SRAM clock pins                 186.8 to      108.4 to
-                                231.9 ps      143.9 ps
+earliest register               266.4 ps      165.1 ps
+latest register                 327.0 ps      201.5 ps
+mean over 14,767 registers,     284.6 ps      176.0 ps
+midway between early and late
+mean of the early arrivals      262.4 ps      163.1 ps
+mean of the late arrivals       306.8 ps      188.9 ps
+SRAM clock pins                 177.8 to      112.5 to
+                                242.3 ps      147.2 ps
 ==============================  ============  ============
 
+The block's own timing and the sign-off drive ``clk`` with ``BUFx4_ASAP7_75t_R`` like every input,
+which adds 9.9 ps at SS and 4.6 ps at FF to each arrival (``clock.txt``). The release 1.5 notes gave
+arrivals on that basis, midway, and so counted about 28 ps of input hold at FF that the top does
+not have.
+
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
-at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Each SRAM
-takes its clock from the nearest tree net that gives its inputs enough hold and a lead of at least
-20 ps at FF, and that keeps the hold of the registers taking its read data, so the leads on the
-earliest of those registers differ: 40.2 ps (``a3``) to 66.7 ps (``a1``) at FF on the routed
-design. ``a0``, ``a3`` and ``b3`` hang on nets 90 to 135 um away, and the others on nets 30 to
-85 um away.
+at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Since
+release 1.6 the derate reaches the SRAM's own setup and hold checks, which both constraints derate
+by 10%, so the path report shows a library hold of 55.0 ps at FF and setup of 55.0 ps at SS at
+the SRAM inputs. Each SRAM takes its clock from the nearest tree net that gives its inputs enough
+hold and a lead of at least 20 ps at FF, and that keeps the hold of the registers taking its read
+data, so the leads on the earliest of those registers differ: 21.8 ps (``a3``) to 60.8 ps
+(``b0``) at FF on the routed design. The worst SRAM input holds by 13.3 ps at FF at sign-off
+(``a3``), and the worst SRAM input setup at SS has 384.1 ps to spare.
 These arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Clock gates
@@ -121,22 +139,23 @@ hold are those of the free tree. The gated branches are balanced against the res
 ================================  ======================  ======================
 Registers (arrival, min to max)   SS                      FF
 ================================  ======================  ======================
-free tree (2,576)                 269.4 to 314.2 ps       164.7 to 190.3 ps
-behind lane 0's gate (2,753)      270.2 to 278.9 ps       164.2 to 172.0 ps
-behind lane 1's gate (2,753)      268.7 to 275.0 ps       160.7 to 167.6 ps
-behind the gather's gate (2,674)  275.5 to 282.2 ps       166.6 to 175.9 ps
-behind the 684 new gates (4,011)  268.7 to 315.0 ps       160.5 to 190.1 ps
+free tree (2,576)                 266.4 to 324.0 ps       165.1 to 201.1 ps
+behind lane 0's gate (2,753)      274.3 to 281.6 ps       168.9 to 178.1 ps
+behind lane 1's gate (2,753)      277.4 to 281.7 ps       168.3 to 173.4 ps
+behind the gather's gate (2,674)  275.6 to 282.2 ps       171.2 to 179.1 ps
+behind the 684 new gates (4,011)  273.6 to 327.0 ps       166.9 to 201.5 ps
 ================================  ======================  ======================
 
-The gates' enables meet setup by 129.3 ps at SS and hold by 44.5 ps at FF, and the gates' test
-enables meet setup from ``scan_en`` by 1,551.3 ps in the shift mode. The gates are inside the
+The gates' enables meet setup by 107.0 ps at SS and hold by 43.1 ps at FF, and the gates' test
+enables meet setup from ``scan_en`` by 1,149.1 ps in the shift mode (path report, on the flow's
+extraction). The gates are inside the
 block and need nothing from the top but ``scan_en``.
 
 Port timing
 -----------
 
 The block was closed against the budgets below, which count from the mean clock arrival at its
-registers (283.7 ps at SS and 171.8 ps at FF after the pin edge). They are the same in both bins.
+registers. They are the same in both bins.
 
 ===========================  =========================================================
 Item                         Budget
@@ -149,34 +168,46 @@ output load                  10 fF
 clock uncertainty            30 ps setup, 8 ps hold
 ===========================  =========================================================
 
-``make view-report`` reads the four Liberty models at 20 ps of clock and input slew and 10 fF of
-load. Its times count from the clock edge at the ``clk`` pin.
+``make port-table`` reads the four Liberty models at 20 ps of clock and input slew and 10 fF of load
+and sets their arcs against these budgets, counted from the mean arrivals on the views' basis above:
+the early mean (163.1 ps at FF, 262.4 ps at SS) for an input's hold and an output's setup, and the
+late mean (188.9 ps at FF, 306.8 ps at SS) for an input's setup and an output's hold, as the timer
+takes them. The margins below are what is left after the uncertainty, for the worst port of each
+group, at 909 ps. In the 1.0 GHz bin every setup margin grows by 91 ps, and the shift mode's setup
+margins follow from its 5.0 ns period.
 
-========================  ========================  ========================  =======================
-Figure                    func SS                   func FF                   shift FF
-========================  ========================  ========================  =======================
-worst input setup         157.4 ps (out_ready)      61.4 ps (out_ready)       606.9 ps (scan_en)
-worst input hold          205.9 ps (in_data[32])    126.8 ps (out_ready)      126.8 ps (out_ready)
-latest clock-to-output    612.4 ps (out_data[56])   355.8 ps (out_data[10])   355.8 ps
-earliest clock-to-output  487.5 ps (scan_out[3])    276.7 ps (scan_out[3])    276.7 ps
-========================  ========================  ========================  =======================
+===========================  ============  ============  ============  ============
+Port group                   setup, SS     hold, FF      setup, FF     hold, SS
+===========================  ============  ============  ============  ============
+``in_data``                  178.6 ps      17.8 ps       314.0 ps      41.5 ps
+``in_valid``                 50.3 ps       42.9 ps       250.1 ps      93.7 ps
+``out_ready``                27.2 ps       32.5 ps       228.9 ps      71.3 ps
+``scan_in`` (shift mode)     2,748.4 ps    16.0 ps       2,854.4 ps    52.4 ps
+``scan_en`` (shift mode)     1,071.5 ps    28.6 ps       1,926.5 ps    85.8 ps
+``in_ready``                 59.8 ps       134.7 ps      241.4 ps      272.7 ps
+``out_data``                 81.2 ps       86.1 ps       252.5 ps      175.3 ps
+``out_valid``                144.8 ps      94.6 ps       276.7 ps      182.1 ps
+``out_first``, ``out_last``  92.1 ps       117.1 ps      260.9 ps      248.4 ps
+``scan_out`` (shift mode)    2,445.2 ps    69.9 ps       2,570.1 ps    149.5 ps
+===========================  ============  ============  ============  ============
 
-Against the budgets this leaves, at SS and 909 ps, an input that arrives 400 ps after the mean
-arrival (683.7 ps after the pin edge) 67.9 ps ahead of the 751.6 ps that ``out_ready`` needs, and
-the latest output 130.3 ps ahead of the 742.7 ps at which the receiver's 450 ps begin. In the 1.0
-GHz bin both gain 91 ps. At FF an input that changes at the mean arrival (171.8 ps) holds 45.0 ps
-longer than ``out_ready`` needs, and the earliest output changes 104.9 ps after the mean arrival.
-In the shift mode at SS, ``scan_en`` needs 1,305.2 ps of setup against 5 ns. The 30 ps and 8 ps of
-uncertainty are the top's to apply, as are its own wires to the pins.
+The same table sets each group against the block's own worst slack from the sign-off, and checks
+that the ``in_data``, ``scan_in`` and ``out_ready`` ends agree within the uncertainty for setup at
+SS and hold at FF. They do, within 8.9 ps of setup and 2.6 ps of hold. Single ports differ more,
+because the block's own timing drives each input through its own port wire rather than at one
+slew, and credits the clock path that an output register shares with the register that the
+budgets count from. The views give the top the more careful figure. The top's own wires to the
+pins and its own clock skew come on top of these margins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 175.1 ps at FF), although the block
+The models also carry setup and hold arcs on ``rst_n`` (hold 194.9 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
-hold check. The top should time ``rst_n`` the same way and ignore those arcs.
+hold check. The model writer has no way to leave a port out, so the arcs stay. The top should time
+``rst_n`` the same way as the block and ignore them.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +14.1 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +13.3 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -198,25 +229,26 @@ logic's share is the rest.
 Power at TT (mW)               1.1 GHz       1.1 GHz,      1.0 GHz
                                              steady tiles
 =============================  ============  ============  ============
-SRAMs (8)                      49.33         49.47         47.14
-flop clock pins                10.84         12.58         9.87
-flop data                      5.78          7.37          5.26
-clock tree                     7.32          8.13          6.66
-clock gates                    0.63          0.70          0.58
-hold cells                     0.08          0.10          0.07
-other logic                    8.46          10.57         7.70
-total                          82.43         88.91         77.27
-logic's share                  33.11         39.44         30.13
+SRAMs (8)                      49.22         49.34         47.04
+flop clock pins                10.85         12.59         9.87
+flop data                      5.92          7.55          5.39
+clock tree                     7.58          8.41          6.90
+clock gates                    0.61          0.67          0.55
+hold cells                     0.09          0.12          0.08
+other logic                    8.27          10.32         7.53
+total                          82.53         89.00         77.36
+logic's share                  33.31         39.66         30.32
 =============================  ============  ============  ============
 
 The steady tiles are the five tile intervals over which the bench measures the tile rate, with
 loading, computing and unloading all at work. The 1.0 GHz figures come from the same layout with the
-bench at 1.0 ns. Leakage is 1.07 mW at TT.
+bench at 1.0 ns. Leakage is 1.06 mW at TT.
 
-The specification allows a static IR drop of 3% of the supply on each rail. At the workload's power
-at 1.1 GHz, 82.4 mW with the SRAMs counted as above, the block drops 1.16% (8.1 mV of 0.7 V), fed
-at its own M9 pins. That leaves 1.84% of the supply (12.9 mV) to the top's grid down to those pins,
-since the drops of the two levels add.
+The specification allows a static IR drop of 3% of the supply on each rail. The block's drop, fed
+at its own M9 pins, is 0.98% (6.9 mV of 0.7 V) at the power of the whole workload at 1.1 GHz
+(82.5 mW with the SRAMs counted as above), and 1.17% (8.2 mV) at the power of the steady tiles
+(89.0 mW), which is the one to plan with. Since the drops of the two levels add, that leaves 1.83%
+of the supply (12.8 mV) to the top's grid down to those pins.
 
 Modes
 -----
@@ -259,11 +291,23 @@ tile leaves every 4,118 cycles, and ``in_ready`` is high for about 1,024 of them
 specification (*Softshell-DCE interface*) defines the beats, the framing, the configuration
 registers and what happens where requests meet.
 
+Layout checks
+-------------
+
+The sign-off's routing, antenna, LVS and grid checks run on the whole die. Its DRC check runs the
+kit's deck on 82 of the die's 407 windows of 10 um in each run, drawn with a weight on signal wires,
+and passes when no window holds a marker beyond the rules that stock blocks also break. On the
+release 1.6 layout the sign-off's own draw and seeds 1 to 4 reached 197 windows, none with a
+marker beyond the stock rules. The 210 windows never drawn lie over the SRAM clusters and the two
+end strips, where few signal wires run, and where the pins, the port buffers and each end strip's
+own M5 pair are. The run record *Hand-off corrections* gives their map. The top's
+full-chip DRC is the first to see those windows in full.
+
 Estimates
 ---------
 
 The only Liberty view of ``fakeram_256x128`` in the kit is typical, so both corners read it with a
-10% derate. Every timing figure through an SRAM, the SRAM input hold at FF, the SRAM clock arrivals
+10% derate on its delays and on its setup and hold checks. Every timing figure through an SRAM, the SRAM input hold at FF, the SRAM clock arrivals
 that the top balances against, and the block's power, whose SRAM part is the view's typical power
 plus the 3 mW assumed for each, are estimates, and so are the views built from them. The IR drop
 is that of the block fed at its own M9 pins, not from the package's bumps.

@@ -252,7 +252,9 @@ cells for about 11 ps on the worst estimated path).
 Port delays count from the mean clock arrival at the registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. Setup is timed at SS (0.63 V, 100 C) and hold at SS
 and FF, with 5% OCV derates on cells and nets and 10% on the SRAMs, whose Liberty is typical only.
-Figures that rest on the SRAM view are estimates. The constraints are in ps and fF, in
+The SRAM's derate applies to its delays and, in a derate of its own, to its setup and hold checks,
+which a cell-delay derate does not reach. Both checks grow by 10%, early and late, since the timer
+takes a hold check's early factor. Figures that rest on the SRAM view are estimates. The constraints are in ps and fF, in
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. ``rst_n`` is asynchronous at the port, so
 its path into the first synchronizer flop is bounded to 300 ps and has no hold check.
 
@@ -274,7 +276,10 @@ costs the block nothing. Skew still counts, because an input register clocked ea
 register clocked late loses the difference. The
 minimum delays are zero on both sides. Each stream's pins, both directions of its handshake
 included, sit on the edge that faces its neighbor, so ``in_ready`` leaves on the west edge and
-``out_ready`` enters on the east edge. The sign-off command holds the registers on port paths to
+``out_ready`` enters on the east edge. Since release 1.6 the 75 outputs leave the east edge at the
+height of the row band above the macros (y = 88.16 to 98.28 um), so that their wires pass the east
+cluster beside the macros rather than over them. ``out_ready`` stays at the height of the packer
+that it feeds, because it starts the block's worst setup paths. The sign-off command holds the registers on port paths to
 within 5% of the period of the mean clock arrival, 45 ps at 909 ps. The run records give the figures
 of each release.
 
@@ -289,8 +294,8 @@ a new synthesis or an ECO cannot move an edge. The floorplan script prints the u
 netlist gives in the fixed core, and the placed-design check fails if the die or the core differs
 from the settings. The die area, 36,177 um2, is under the specification's goal of 40,200 um2 and
 under the project's own goal of 36,200 um2, which the sign-off configuration adds so that a later
-widening fails. The placement figures are those of commit ``a8bcfc8`` (run record *Area recovery
-at 1.1 GHz*).
+widening fails. The placement figures are those of commit ``24ea7ff`` (run record *Hand-off
+corrections*).
 
 =========================================  =========================
 Item                                       Value
@@ -357,8 +362,11 @@ channels and the row band above it, and the packer into the east part of the lan
 configuration snapshots, the staged set and the lanes' table copies all land in the lane region.
 We tried to keep the lane region's units out of the channels and each bank's logic in its own
 channel, with fences, blockages and moves after global placement (run record *Area recovery at
-1.1 GHz*). None lowered the M6 use over the lane-side macros beyond the routing's own spread, so
-the placer is left free.
+1.1 GHz*). Since release 1.6 one of these moves stands: cells of the lanes, the gather, the
+sequencer and the packer that the global placer puts beside a macro, below the band, go back to
+the lane region's edge at the same height before legalization. With the outputs in the band the
+placer had pulled the packer's output stage into ``ch2``, so that 118 packer nets crossed ``a2``
+(run record *Hand-off corrections*).
 
 Bank channels
 ~~~~~~~~~~~~~
@@ -407,7 +415,8 @@ A few reset and scan wires come on top. That fills 79% of the free
 M6 tracks over ``b1``. The row band above the macros adds 252 M4 and
 163 M6 tracks at the same cross-section, so the cross-section as a whole is at about 57%. ``a2`` in
 the east cluster sees the mirror image, with the output stream in place of the configuration
-words, and comes to about 870. A copy of the configuration at the west end would add its 268 bits
+words, and came to about 870. With the outputs in the band since release 1.6, the 75 output wires
+pass ``a2`` above it, which leaves about 795. A copy of the configuration at the west end would add its 268 bits
 to this count, which is why the snapshots and table copies stay in the lane region. In the placed
 DEF of commit ``8265d60``, 812 nets had pins on both sides of ``b1`` and 832 on both sides of
 ``a2``.
