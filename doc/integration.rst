@@ -297,8 +297,8 @@ Layout checks
 The sign-off's routing, antenna, LVS and grid checks run on the whole die. Its DRC check runs the
 kit's deck on 82 of the die's 407 windows of 10 um in each run, drawn with a weight on signal wires,
 and passes when no window holds a marker beyond the rules that stock blocks also break. On the
-release 1.6 layout the sign-off's own draw and seeds 1 to 4 reached 197 windows, none with a
-marker beyond the stock rules. The 210 windows never drawn lie over the SRAM clusters and the two
+release 1.6 layout the sign-off's own draw and seeds 1 to 15 reached 264 windows, none with a
+marker beyond the stock rules. The 143 windows never drawn lie over the SRAM clusters and the two
 end strips, where few signal wires run, and where the pins, the port buffers and each end strip's
 own M5 pair are. The run record *Hand-off corrections* gives their map. The top's
 full-chip DRC is the first to see those windows in full.

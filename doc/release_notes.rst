@@ -19,12 +19,21 @@ and hold checks by 10%, which the cell-delay derate had not reached. The 75 outp
 edge at the height of the row band, lane units that the placer puts beside a macro go back to the
 lane region, and cells that drive nothing are removed after the tree, so M6 over ``a2`` now meets
 its bar (54.4% against 54.7%). The steady-tile run includes the IR check, and the README is short,
-with this history moved here.
+with this history moved here. Sixteen DRC draws on the new layout reached 264 of its 407 windows
+with no marker beyond the stock rules, and the 143 windows never drawn, over the SRAM clusters and
+the end strips, are left to the top's full-chip DRC.
 
 The recording run record-11 on ``24ea7ff`` ended in **SIGNOFF PASS** with 28 checks, and every own
 check, report, the final proof, the steady-tile power and IR drop, the 1.0 GHz run and the port
 table passed after it. An earlier recording run (record-10, ``78a4cc2``) also passed sign-off, but
 one of the project's own reports found seven cells that drove nothing, which ``24ea7ff`` removes.
+
+Release 1.6 is commit ``837c901``, which adds the recorded figures and documents to ``24ea7ff``.
+Its release run, release-8, ended in **SIGNOFF PASS** with 29 checks, the record compared, and every
+own check and report passed after it. Its figures equal record-11's, and so do its views but for the
+time stamps in the GDS and the SPEF. To rebuild it, check out ``837c901`` in a clean clone and run
+``make signoff``. Release 1.5 was rebuilt so from ``2ace097`` on the day of release 1.6 and passed
+with its own figures (rebuild-4).
 
 Release 1.5
 -----------

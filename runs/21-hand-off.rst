@@ -151,8 +151,9 @@ DRC coverage
 ------------
 
 The layout changed, so the DRC draws began again on the release 1.6 layout: the sign-off's own draw
-in record-11 and seeds 1 onwards, each with its own output folder, beside the other work, tallied by
-``scripts/drc_windows.py``:
+in record-11 and seeds 1 to 15, each with its own output folder, beside the other work, tallied by
+``scripts/drc_windows.py`` (draws-7). The seeds ran on a copy of the working tree whose final DEF
+equals record-11's:
 
 ::
 
@@ -161,29 +162,41 @@ in record-11 and seeds 1 onwards, each with its own output folder, beside the ot
     drc16_seed2: 82 windows, 28 new, 157 of 407 so far, 0 markers beyond the stock rules, 49078 stock markers
     drc16_seed3: 82 windows, 21 new, 178 of 407 so far, 0 markers beyond the stock rules, 48723 stock markers
     drc16_seed4: 82 windows, 19 new, 197 of 407 so far, 0 markers beyond the stock rules, 48476 stock markers
+    drc16_seed5: 82 windows, 12 new, 209 of 407 so far, 0 markers beyond the stock rules, 48687 stock markers
+    drc16_seed6: 82 windows, 4 new, 213 of 407 so far, 0 markers beyond the stock rules, 50164 stock markers
+    drc16_seed7: 82 windows, 7 new, 220 of 407 so far, 0 markers beyond the stock rules, 49448 stock markers
+    drc16_seed8: 82 windows, 6 new, 226 of 407 so far, 0 markers beyond the stock rules, 49547 stock markers
+    drc16_seed9: 82 windows, 5 new, 231 of 407 so far, 0 markers beyond the stock rules, 47720 stock markers
+    drc16_seed10: 82 windows, 8 new, 239 of 407 so far, 0 markers beyond the stock rules, 48484 stock markers
+    drc16_seed11: 82 windows, 8 new, 247 of 407 so far, 0 markers beyond the stock rules, 48516 stock markers
+    drc16_seed12: 82 windows, 5 new, 252 of 407 so far, 0 markers beyond the stock rules, 48152 stock markers
+    drc16_seed13: 82 windows, 6 new, 258 of 407 so far, 0 markers beyond the stock rules, 47372 stock markers
+    drc16_seed14: 82 windows, 2 new, 260 of 407 so far, 0 markers beyond the stock rules, 47118 stock markers
+    drc16_seed15: 82 windows, 4 new, 264 of 407 so far, 0 markers beyond the stock rules, 49046 stock markers
 
-No window held a marker beyond the rules that stock blocks break too. Together these five draws
-checked 197 of 407 windows (48.4%), marked ``#`` below, north up and west to the left:
+No window held a marker beyond the rules that stock blocks break too. Together the 16 draws checked
+264 of 407 windows (64.9%), marked ``#`` below, north up and west to the left:
 
 ::
 
-    .........#.....##.##....####.###.....
-    ....###########################......
-    ...#...##..################.#.#.#....
-    .......#....####.#########..#........
-    ....#...#...##############...........
-    ........#..#####.#########...........
-    .......#....####.##########..#..##...
-    .#....###..#####.#########.......#...
-    ......#.#...##########.###..#....#...
-    .#..........#########.#.###.##.......
-    .......##..#############.##.##...#...
+    ......####.....##.##....########....#
+    ##..############################.....
+    #.##...##..################.###.#....
+    #......##..###############..##.......
+    ...##...##..##############.###.....##
+    #...#...##.###############..###.#...#
+    ...#..####.################.##..###..
+    .###..####.###############.......##..
+    ......#.##..###############.###..##..
+    .####.#.##.################.##...##..
+    ...#...##..####################..#.#.
 
-The 210 windows not drawn lie over the SRAM clusters, both end strips (with the pins, the port
-buffers and each strip's own M5 pair) and the row band above the east cluster, where the outputs
-now run. They hold 25.5% of the signal wire (139,209 of 546,360 um), and 166 of them under
-1,000 um each, so the wire-weighted draw reaches them rarely. DRC over the whole die stays open,
-and the integration notes leave it to the top's full-chip run.
+The draws brought fewer new windows each time, from 47 in the first seed to 2 to 8 in the last
+ones. The 143 windows never drawn lie over the SRAM clusters and the two end strips (with the pins,
+the port buffers and each strip's own M5 pair). They hold 13.7% of the signal wire (74,981 of
+546,360 um), and 127 of them under 1,000 um each, so the wire-weighted draw reaches them rarely.
+Release 1.5's 16 draws reached 281 windows of its own layout. DRC over the whole die stays open,
+and the integration notes leave those windows to the top's full-chip run.
 
 Release 1.6 sign-off
 --------------------
@@ -249,6 +262,22 @@ The clock report on the views' basis and the port table on release 1.6 give the 
 The steady-tile run (``make power-steady``) now runs the IR check too: 89.00 mW and 1.17% (8.2 mV)
 on either rail, against 82.53 mW and 0.98% (6.9 mV) over the whole workload. The integration notes
 plan the top's share with the steady figure.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of ``837c901``, which adds the recorded figures and documents
+to ``24ea7ff``, with only the system's path and an empty home (release-8):
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check, report, the port table, the final proof, the steady-tile power and IR drop and the
+1.0 GHz run passed after it. Its layout DEF equals record-11's, its sign-off figures equal them but
+for the RTL simulation's time, and its views equal them but for the time stamps in the GDS and the
+SPEF header.
 
 Release 1.5 rebuilt
 -------------------

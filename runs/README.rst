@@ -107,6 +107,8 @@ hand-4          05704ed  sign-off timing, 909    +23.0     0       +13.5     70 
 record-10       78a4cc2  sign-off, PASS          +23.0     0       +13.5     0         0      9,537   Hand-off corrections
 hand-5          24ea7ff  ECO, routed, 909        met       0       +14.2     66        0      -       Hand-off corrections
 record-11       24ea7ff  sign-off, PASS          +18.2     0       +13.3     0         0      9,536   Hand-off corrections
+release-8       837c901  release, PASS           +18.2     0       +13.3     0         0      9,536   Hand-off corrections
+draws-7         24ea7ff  DRC draws               -         -       -         -         0      -       Hand-off corrections
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,

@@ -24,8 +24,9 @@ release 1.5.
 
 Figures of release 1.6 come from record-11, `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit `24ea7ff` (**SIGNOFF PASS**, run record *Hand-off corrections*), and those of
-release 1.5 from record-9 on `a8bcfc8`. No sign-off item is open, but DRC has run on part of the
-die only (below). Every figure through the SRAMs' typical-only view is an estimate, such as the
+release 1.5 from record-9 on `a8bcfc8`. Release 1.6 is commit `837c901`, whose `make signoff` on a
+clean checkout ended in **SIGNOFF PASS** with the release bars and equal figures (release-8). No
+sign-off item is open, but DRC has run on part of the die only (below). Every figure through the SRAMs' typical-only view is an estimate, such as the
 SRAM clock arrivals, the power (each SRAM at its view's power plus 3 mW assumed) and the IR drop.
 The [release notes](doc/release_notes.rst) hold the history of every release.
 
@@ -48,7 +49,7 @@ The [release notes](doc/release_notes.rst) hold the history of every release.
 | Outline | die at most 40,200 um2 | 36,176 um2 (360.18 x 100.44 um), that of release 1.5 | 36,176 um2 (360.18 x 100.44 um) |
 | Pins | input stream west, output stream east, none on the long edges | as specified, the outputs at the height of the row band | as specified |
 | Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 |
-| DRC, LVS | clean | 0 markers beyond the stock rules in 5 draws so far, 197 of 407 windows drawn (210 never drawn, over the SRAM clusters and the end strips); LVS clean | 0 markers beyond the stock rules in 16 draws, 281 of 407 windows drawn (126 never drawn, over the SRAM clusters and end strips); LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock rules in 16 draws, 264 of 407 windows drawn (143 never drawn, over the SRAM clusters and the end strips); LVS clean | 0 markers beyond the stock rules in 16 draws, 281 of 407 windows drawn (126 never drawn, over the SRAM clusters and end strips); LVS clean |
 
 The project adds bars of its own: placed and hold cells since release 1.1, the logic's power since
 release 1.3, and die area (held by the sign-off configuration) and routed M6 since release 1.5.
