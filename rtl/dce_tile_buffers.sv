@@ -237,13 +237,22 @@ module dce_tile_buffers #(
   // Wherever a held register is used, it must equal what a load at the previous edge would have
   // given. Compute data is used at the gather's step and two cycles later, pack data in the
   // packer's collect stage, write data when its SRAM writes and load data behind a load hit.
+  // The step and return flags between a step or pack read and its load are cleared by reset, and
+  // the gather and packer are reset with them, so an attempt is dropped when a leaf that clears
+  // one of those flags was high at an edge inside its window. A reset shorter than the window
+  // would otherwise leave attempts that check a load which rightly never came.
   for (genvar b = 0; b < 4; b++) begin : g_read_check
     compute_held: assert property (@(posedge clk) disable iff (rst[b / 2])
-      ($past(compute_step, 4) | $past(compute_step, 6)) |-> compute_data[b] === $past(compute_data_next[b]))
+      (($past(compute_step, 4) & ~($past(rst[4], 2) | $past(rst[4], 3) | $past(rst[4], 4)))
+        | ($past(compute_step, 6) & ~($past(rst[4], 2) | $past(rst[4], 3) | $past(rst[4], 4)
+          | $past(rst[4], 5) | $past(rst[4], 6))))
+      |-> compute_data[b] === $past(compute_data_next[b]))
       else $error("compute_data[%0d] held where the gather takes it", b);
 
     pack_held: assert property (@(posedge clk) disable iff (rst[b / 2])
-      $past(pack_valid & (pack_bank == 2'(b)), 4) |-> pack_data[b] === $past(pack_data_next[b]))
+      ($past(pack_valid & (pack_bank == 2'(b)), 4)
+        & ~($past(rst[b / 2], 4) | $past(rst[2 + b / 2], 4) | $past(rst[4], 3) | $past(rst[4], 2)))
+      |-> pack_data[b] === $past(pack_data_next[b]))
       else $error("pack_data[%0d] held where the packer collects it", b);
   end
 

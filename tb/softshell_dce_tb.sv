@@ -585,7 +585,8 @@ module softshell_dce_tb;
       if (reset_rise_fraction > 0.45)
         reset_rise_fraction += 0.1;
     end else begin
-      reset_low_edges = 2 + resets_started;
+      // one, three and five edges, the first shorter than the reset tree
+      reset_low_edges = 2 * resets_started - 1;
       reset_fall_fraction = 0.4;
       reset_rise_fraction = 0.7;
     end
