@@ -10,12 +10,14 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_end_offset
 # The mesh's M5 pairs are cut over each macro and its halo, as are the rails, so a row segment beside a
-# macro is fed only by a pair above it. The first pair of the mesh stands in the west end strip, and the
-# east end strip gets one placed from the east end of the core.
-set m5_pair_width [expr {2 * $m5_width + 0.072}]
-set east_pair_offset [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] - $m5_end_offset - $m5_pair_width}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $east_pair_offset \
-    -number_of_straps 1
+# macro is fed only by a pair above it. An end strip narrower than the mesh pitch can fall between two
+# pairs, so the east one then gets a pair placed from the east end of the core.
+if {$end_region < $m5_pitch} {
+    set m5_pair_width [expr {2 * $m5_width + 0.072}]
+    set east_pair_offset [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] - $m5_end_offset - $m5_pair_width}]
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $east_pair_offset \
+        -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.224 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset 4.0

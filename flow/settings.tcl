@@ -8,21 +8,19 @@ set tap_master TAPCELL_ASAP7_75t_R
 set macro_master fakeram_256x128
 
 # Floorplan
-# Release 1.5 keeps the height, the channels and the lane region, and cuts each end region from 24 um to
-# what its port buffers and the clock root need, 2 um of rows beside the halo. The core is 6,590 sites,
-# the die 36,177 um2, and the netlist fills about 60% of the core.
-set target_utilization 0.60
-set core_length 355.86
+# The outline was fixed at RTL freeze from 54% utilization of the frozen netlist: cells, taps and macros
+# fill 53.8% of a 395.82 um core, and each end region keeps 24 um of rows for the port logic.
+set core_length 395.82
 set core_height 96.12
 set core_margin_x 2.16
 # On the 0.27 um row grid and the 48 nm M4 track grid, so the macros' pins, flush south, lie on tracks
 set core_margin_y 2.16
-set die_length 360.18
+set die_length 400.14
 set die_height 100.44
 set tap_distance 25.0
 set macro_halo 2.0
 set bank_channel 16.0
-set end_region 4.0
+set end_region 24.0
 set pin_layer M4
 set west_ports {clk rst_n in_valid in_ready in_data[*] scan_en scan_in[*]}
 # The outputs leave at the height of the row band above the macros, so that their wires pass the east

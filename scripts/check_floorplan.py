@@ -10,6 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+# Starting utilization of the specification's outline, counted as cells, taps and macros over the core
+UTILIZATION = 0.54
 MACRO_ORDER = ["a0", "b0", "a1", "b1", "a2", "b2", "a3", "b3"]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -198,8 +200,8 @@ def check(def_path, settings_path, lef_paths, with_chains):
         expect(abs(value - settings[setting]) <= 0.001, f"{name} {value:.3f} um, not the fixed {settings[setting]}")
     expect(abs(core_lx - die[0] - settings["core_margin_x"]) <= 0.001 and abs(core_ly - die[1] - settings["core_margin_y"]) <= 0.001,
            f"core origin ({core_lx:.3f}, {core_ly:.3f}) is not at the margins")
-    expect(abs(utilization - settings["target_utilization"]) <= 0.02,
-           f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * settings['target_utilization']:.0f}%")
+    expect(abs(utilization - UTILIZATION) <= 0.02,
+           f"utilization {100 * utilization:.1f}% is not within 2 points of {100 * UTILIZATION:.0f}%")
     expect(3.5 <= aspect <= 4.5, f"aspect ratio {aspect:.2f} is not about 4:1")
 
     # Macros

@@ -35,9 +35,3 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer flops are not scanned, so in shift mode rst_n still reaches only them"
-
-# The outline of release 1.5 is 10% under the specification's die area, and this goal keeps it there, so
-# that a later widening fails even while it stays under the specification's own goal.
-[[goal]]
-figure = "die_area_um2"
-max = 36200
