@@ -13,7 +13,8 @@ Both streams are synchronous to ``clk`` and use the usual valid/ready rule: a be
 rising edge of ``clk`` at which both valid and ready are high. Once the block asserts
 ``out_valid`` it holds ``out_valid``, ``out_data``, ``out_first`` and ``out_last`` until the beat
 transfers, unless a reset intervenes. The block never waits for ``in_valid`` before asserting
-``in_ready``.
+``in_ready``. ``clk`` may stop between any two edges. The block then holds its state and outputs,
+and ``rst_n`` acts only at the edges that sample it.
 
 ============  =====  =====  ====  ================================================================
 Port          Dir    Width  Edge  Function
@@ -63,7 +64,7 @@ Kind  Beat                Contents
 ====  ==================  ======================================================================
 0     pixel pair          bits 61:0 the pixel of column 2k, bits 123:62 the pixel of column 2k+1
 1     tile start          a pixel pair, the first of a tile (row 0, columns 0 and 1)
-2     configuration word  bits 123:120 register address, bits 63:0 data
+2     configuration word  bits 123:120 register address, bits 63:0 data, bits 119:64 ignored
 3-15  reserved            accepted and discarded
 ====  ==================  ======================================================================
 
@@ -76,7 +77,7 @@ Framing
 
 After a reset, and after each completed tile, pixel-pair beats are accepted and discarded until a
 tile start arrives. A tile start that arrives before the current tile is complete drops the
-partial tile, and a new tile begins with it. A tile is complete when its 1,024th pixel pair is
+partial tile, and a new tile begins with it. The new tile takes the dropped tile's buffer. A tile is complete when its 1,024th pixel pair is
 accepted. So the block finds the next tile boundary after a reset of the block alone in the middle
 of a tile, while the source goes on.
 
@@ -89,6 +90,7 @@ Address  Data bits   Register                                                   
 0-3      8j+7:8j     range table entry T[8a+j] for address a, j = 0..7, unsigned 0.8  T[i] = 255-8i
 4        7:0         depth threshold ratio R, unsigned 0.8                            26
 4        11:8        color distance shift                                             2
+4        63:12       none, ignored                                                    -
 5-15     -           none, the word is accepted and ignored                           -
 =======  ==========  ===============================================================  ==============
 
@@ -131,6 +133,9 @@ delays the next load. Nothing stalls a tile once its computation has started.
 
 With ``LANES = 1`` a tile takes about 8,210 cycles.
 
+On an idle block the first beat of a tile leaves at most 4,200 cycles (8,400 with ``LANES = 1``)
+after its last pixel pair is accepted.
+
 Reset
 -----
 
@@ -146,7 +151,9 @@ when ``rst_n`` is sampled.
   before it entered reset.
 * Release. If ``rst_n`` is sampled high at edges 1 to 5 after being low, ``in_ready`` is low until
   edge 5 and high after it, and a beat offered with ``in_valid`` high is accepted at edge 6.
-  ``out_valid`` stays low until a tile has been computed.
+  ``out_valid`` stays low until a tile has been computed. A pulse shorter than three edges
+  follows both rules: beats may transfer up to edge k+3, and none transfers from edge k+4 through
+  edge 5 of the release.
 * Effect. A reset drops every tile in the block (loading, waiting, computing or unloading), ends
   a tile that is leaving without ``out_last``, returns the staged configuration to the reset
   values, and restarts framing, so the next tile start goes to the first buffer and is computed
@@ -154,7 +161,8 @@ when ``rst_n`` is sampled.
 
 Even after power-up with unknown register contents, ``in_ready`` and ``out_valid`` are defined
 (0 or 1, no X) after edge k+3, and ``out_first``, ``out_last`` and ``scan_out`` after edge k+4, as
-long as the clock runs. ``out_data`` is undefined while ``out_valid`` is low.
+long as the clock runs. ``out_data`` is undefined, and ``out_first`` and ``out_last`` have no
+meaning, while ``out_valid`` is low.
 
 Where requests meet
 -------------------

@@ -489,15 +489,15 @@ their registers keep their leaf and get hold cells as before.
 
 Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
 are dealt into eight horizontal bands of equal count, and each band is chained west to east from
-its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east. Each chain holds 1,843 or
-1,844 flops. Once the tree stands, each chain is ordered again with the same flops and ends: the
+its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east. Each chain holds 1,845 or
+1,846 flops. Once the tree stands, each chain is ordered again with the same flops and ends: the
 clock leaves of its flops west to east, and the flops of one leaf together. Neighbours then share a
 leaf, whose clock reaches them within a few ps, and only the 617 links between leaves see the skew
 of the tree. Ordered by position alone, 3,043 scan links had less than 19 ps of hold at FF before
 repair, and 390 after ordering by leaf. Clock gates take ``scan_en`` on their test enable, so gated
 registers shift.
 
-``scan_en`` reaches 14,751 SE pins and every clock gate's test enable. The shift mode leaves it
+``scan_en`` reaches the SE pins of 14,765 flops and every clock gate's test enable. The shift mode leaves it
 free, so it is timed from the port like any input, under the 40% budget (2,000 ps) at the tester's
 200 MHz, and the same mode times the capture paths with ``scan_en`` low. From the clock tree on,
 the flow repairs both modes at SS and FF, so the net gets a buffer tree and its hold is padded
