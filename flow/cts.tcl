@@ -254,11 +254,11 @@ report_clock_skew
 report_clock_latency
 
 # Input registers clocked early
-# With 4 um end regions the wires from the west pins to the loader's input registers are about 20 um
-# shorter than in release 1.4, and in_data needed 91 hold cells in place of 56. The registers that take
-# in_data and in_valid are moved from their leaves to buffers of their own, each fed from the nearest tree
-# net that clears their hold at FF without repair while they stay within the port-register bound of the
-# mean clock arrival and their own setup keeps its floor.
+# The input delay counts from the mean clock arrival, and a leaf that reaches the loader's input registers
+# later than that would need hold cells on every in_data bit at FF. The registers that take in_data and
+# in_valid are moved from their leaves to buffers of their own, each fed from the nearest tree net that
+# clears their hold at FF without repair while they stay within the port-register bound of the mean clock
+# arrival and their own setup keeps its floor.
 set input_buffer BUFx4_ASAP7_75t_L
 set mean_sum 0.0
 set mean_count 0
