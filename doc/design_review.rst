@@ -6,7 +6,8 @@ cases through it. A second review later added DR-12 to DR-14, and the review of 
 recovery plan of release 1.3 added DR-15 to DR-19, and the review of the RTL power plan of
 release 1.4 added DR-20 to DR-23, and the review of the area recovery plan of release 1.5 added
 DR-24 to DR-27. A review of release 1.5 as handed off added DR-28 to DR-32, and the review of the
-plan that answered it DR-33 to DR-37. Each row gives the failing case, the
+plan that answered it DR-33 to DR-37. Two faults found in release 1.6 added DR-38 and DR-39.
+Each row gives the failing case, the
 fix now in the specification, and the test or run that covers it.
 
 .. list-table::
@@ -203,9 +204,10 @@ fix now in the specification, and the test or run that covers it.
        between the pair over ``b3`` (cut) and the next pitch, outside the core, so its 318 row
        segments below the band reach no strap, and the grid, IR and LVS checks fail.
      - high
-     - Each end strip gets an M5 pair of its own placed from its end of the core (the west strip
-       holds the mesh's first pair), and the floorplan stage fails when a row segment has no strap
-       of either supply above it.
+     - An end strip narrower than the mesh pitch gets an M5 pair of its own placed from its end of
+       the core (the west strip holds the mesh's first pair), and the floorplan stage fails when a
+       row segment has no strap of either supply above it. The 24 um end strips of release 1.7 hold
+       four pairs of the mesh each.
      - The floorplan stage's check, seen failing with the east strip's straps taken out (638
        supplies of 319 row segments); CI's early run; the sign-off's grid, IR and LVS checks.
    * - DR-25
@@ -234,7 +236,7 @@ fix now in the specification, and the test or run that covers it.
        at 40,200 um2, so a later widening of the new 36,177 um2 outline would pass every check.
      - low
      - The project's sign-off configuration adds a goal of 36,200 um2 for ``die_area_um2``
-       beside the specification's.
+       beside the specification's. Release 1.7 drops it with the short outline (DR-39).
      - The sign-off's goals in every run.
    * - DR-28
      - The integration notes gave clock arrivals from the clock report, which drives every input,
@@ -314,3 +316,24 @@ fix now in the specification, and the test or run that covers it.
      - low
      - The steady-tile run includes the IR check.
      - The steady-tile run in the release 1.6 record.
+   * - DR-38
+     - A reset pulse sampled low at one or two edges stops the simulation on ``compute_held`` or
+       ``pack_held``. Their antecedents look four and six edges back, and the reset clears the
+       step and return flags between antecedent and load, while ``disable iff`` covers only the
+       edges at which the leaf itself is high, so an attempt from before the reset checks a load
+       that rightly never came.
+     - medium
+     - Each attempt is dropped when a reset leaf that clears a flag of its own chain was high at an
+       edge inside its window. The other held-register assertions have no reset between their
+       antecedent and their load.
+     - The locked bench's directed resets of one, three and five edges and ``reset_random``, in
+       both lane configurations.
+   * - DR-39
+     - Release 1.5 shortened the core after the outline had been fixed, so the netlist filled 59.8%
+       of the core against the specification's starting utilization of 54%, and the floorplan
+       check passed because it compared with a setting that had moved with the outline.
+     - high
+     - The outline of release 1.4 again (core 395.82 x 96.12 um, 53.8% at the floorplan), and the
+       floorplan check holds the placed design to 54% within 2 points, with no setting between.
+     - ``make ci-flow`` and ``make chains-final``; the check seen failing on the placed release 1.6
+       design (60.5%).

@@ -7,9 +7,9 @@ edge. It runs from one clock, at 1.1 GHz in its faster bin and 1.0 GHz in the ot
 ``fakeram_256x128`` SRAMs, and sits in a strip between the ISP guide path to the north and the ToF
 front end to the south. One layout serves both bins.
 
-Unless a figure says otherwise, it comes from release 1.6, the recording sign-off run of commit
-``24ea7ff`` on a clean checkout (record-11), and from the views and reports that the same build
-wrote (run record *Hand-off corrections*).
+Unless a figure says otherwise, it comes from release 1.7, the recording sign-off run of commit
+``259d43b`` on a clean checkout (record-12), and from the views and reports that the same build
+wrote (run record *Starting utilization and short resets*).
 
 Speed grades
 ------------
@@ -56,23 +56,23 @@ corrections*). The kit has no layout for
 Outline and pins
 ----------------
 
-The outline is that of release 1.5, which shortened it by 39.96 um against release 1.4
-(400.14 um) with the same height. Release 1.6 keeps it. The die and core are settings of the flow,
-so a new synthesis or an ECO of the block keeps them, and the placed-design check fails if they
-move. Release 1.6 moved the 75 outputs to the height of the row band above the macros, so that
-their wires pass the east macros beside them, while ``out_ready`` stays near the packer that it
-feeds. The LEF view gives each pin's place.
+The outline is that of the specification's starting utilization of 54%, 400.14 um long, as up to
+release 1.4. Releases 1.5 and 1.6 had shortened it by 39.96 um with the same height. The die and
+core are settings of the flow, so a new synthesis or an ECO of the block keeps them, and the
+placed-design check fails if they move. The 75 outputs leave at the height of the row band above the
+macros, so that their wires pass the east macros beside them, while ``out_ready`` stays near the
+packer that it feeds. The LEF view gives each pin's place.
 
 =====================  ==================================================
 Item                   Value
 =====================  ==================================================
-die                    360.18 x 100.44 um (36,177 um2)
-core                   355.86 x 96.12 um, 2.16 um margin on every side
+die                    400.14 x 100.44 um (40,190 um2)
+core                   395.82 x 96.12 um, 2.16 um margin on every side
 signal pins            217, on M4
 west pins              141, from y = 0.78 to 99.66 um, at least
                        0.096 um apart
 east pins              76: the outputs from y = 88.24 to 95.34 um,
-                       ``out_ready`` at y = 3.85 um
+                       ``out_ready`` at y = 2.32 um
 west edge              ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,
                        ``in_data``, ``scan_en``, ``scan_in``
 east edge              ``out_valid``, ``out_ready``, ``out_data``,
@@ -99,20 +99,21 @@ setup margin.
 ==============================  ============  ============
 Arrival after the ``clk`` pin   SS            FF
 ==============================  ============  ============
-earliest register               266.4 ps      165.1 ps
-latest register                 327.0 ps      201.5 ps
-mean over 14,767 registers,     284.6 ps      176.0 ps
+earliest register               275.1 ps      173.1 ps
+latest register                 330.8 ps      208.0 ps
+mean over 14,767 registers,     309.1 ps      188.9 ps
 midway between early and late
-mean of the early arrivals      262.4 ps      163.1 ps
-mean of the late arrivals       306.8 ps      188.9 ps
-SRAM clock pins                 177.8 to      112.5 to
-                                242.3 ps      147.2 ps
+mean of the early arrivals      285.4 ps      175.0 ps
+mean of the late arrivals       332.8 ps      202.8 ps
+SRAM clock pins                 215.6 to      133.6 to
+                                223.8 ps      141.0 ps
 ==============================  ============  ============
 
 The block's own timing and the sign-off drive ``clk`` with ``BUFx4_ASAP7_75t_R`` like every input,
-which adds 9.9 ps at SS and 4.6 ps at FF to each arrival (``clock.txt``). The release 1.5 notes gave
+which adds 11.1 ps at SS and 5.1 ps at FF to each arrival (``clock.txt``). The release 1.5 notes gave
 arrivals on that basis, midway, and so counted about 28 ps of input hold at FF that the top does
-not have.
+not have. In the longer core of release 1.7 the mean arrival is 24.5 ps later at SS and 12.9 ps
+later at FF than in release 1.6.
 
 The SRAMs are clocked ahead of the registers that drive them on purpose, because their input hold
 at FF (63 ps with the derate and the hold uncertainty) exceeds a flop's clock-to-output. Since
@@ -120,9 +121,9 @@ release 1.6 the derate reaches the SRAM's own setup and hold checks, which both 
 by 10%, so the path report shows a library hold of 55.0 ps at FF and setup of 55.0 ps at SS at
 the SRAM inputs. Each SRAM takes its clock from the nearest tree net that gives its inputs enough
 hold and a lead of at least 20 ps at FF, and that keeps the hold of the registers taking its read
-data, so the leads on the earliest of those registers differ: 21.8 ps (``a3``) to 60.8 ps
-(``b0``) at FF on the routed design. The worst SRAM input holds by 13.3 ps at FF at sign-off
-(``a3``), and the worst SRAM input setup at SS has 384.1 ps to spare.
+data, so the leads on the earliest of those registers differ: 47.4 ps (``b3``) to 59.2 ps
+(``a1``) at FF on the routed design. The worst SRAM input holds by 29.9 ps at FF at sign-off
+(``a3``), and the worst SRAM input setup at SS has 451.6 ps to spare.
 These arrivals stay inside the block, since no SRAM pin reaches a port.
 
 Clock gates
@@ -139,15 +140,15 @@ hold are those of the free tree. The gated branches are balanced against the res
 ================================  ======================  ======================
 Registers (arrival, min to max)   SS                      FF
 ================================  ======================  ======================
-free tree (2,576)                 266.4 to 324.0 ps       165.1 to 201.1 ps
-behind lane 0's gate (2,753)      274.3 to 281.6 ps       168.9 to 178.1 ps
-behind lane 1's gate (2,753)      277.4 to 281.7 ps       168.3 to 173.4 ps
-behind the gather's gate (2,674)  275.6 to 282.2 ps       171.2 to 179.1 ps
-behind the 684 new gates (4,011)  273.6 to 327.0 ps       166.9 to 201.5 ps
+free tree (2,576)                 275.1 to 330.8 ps       173.1 to 208.0 ps
+behind lane 0's gate (2,753)      305.6 to 312.4 ps       184.1 to 194.1 ps
+behind lane 1's gate (2,753)      304.6 to 310.3 ps       184.0 to 189.8 ps
+behind the gather's gate (2,674)  299.2 to 307.8 ps       178.1 to 187.6 ps
+behind the 684 new gates (4,011)  301.7 to 330.5 ps       179.2 to 207.2 ps
 ================================  ======================  ======================
 
-The gates' enables meet setup by 107.0 ps at SS and hold by 43.1 ps at FF, and the gates' test
-enables meet setup from ``scan_en`` by 1,149.1 ps in the shift mode (path report, on the flow's
+The gates' enables meet setup by 172.2 ps at SS and hold by 38.1 ps at FF, and the gates' test
+enables meet setup from ``scan_en`` by 1,602.6 ps in the shift mode (path report, on the flow's
 extraction). The gates are inside the
 block and need nothing from the top but ``scan_en``.
 
@@ -170,8 +171,8 @@ clock uncertainty            30 ps setup, 8 ps hold
 
 ``make port-table`` reads the four Liberty models at 20 ps of clock and input slew and 10 fF of load
 and sets their arcs against these budgets, counted from the mean arrivals on the views' basis above:
-the early mean (163.1 ps at FF, 262.4 ps at SS) for an input's hold and an output's setup, and the
-late mean (188.9 ps at FF, 306.8 ps at SS) for an input's setup and an output's hold, as the timer
+the early mean (175.0 ps at FF, 285.4 ps at SS) for an input's hold and an output's setup, and the
+late mean (202.8 ps at FF, 332.8 ps at SS) for an input's setup and an output's hold, as the timer
 takes them. The margins below are what is left after the uncertainty, for the worst port of each
 group, at 909 ps. In the 1.0 GHz bin every setup margin grows by 91 ps, and the shift mode's setup
 margins follow from its 5.0 ns period.
@@ -179,27 +180,34 @@ margins follow from its 5.0 ns period.
 ===========================  ============  ============  ============  ============
 Port group                   setup, SS     hold, FF      setup, FF     hold, SS
 ===========================  ============  ============  ============  ============
-``in_data``                  178.6 ps      17.8 ps       314.0 ps      41.5 ps
-``in_valid``                 50.3 ps       42.9 ps       250.1 ps      93.7 ps
-``out_ready``                27.2 ps       32.5 ps       228.9 ps      71.3 ps
-``scan_in`` (shift mode)     2,748.4 ps    16.0 ps       2,854.4 ps    52.4 ps
-``scan_en`` (shift mode)     1,071.5 ps    28.6 ps       1,926.5 ps    85.8 ps
-``in_ready``                 59.8 ps       134.7 ps      241.4 ps      272.7 ps
-``out_data``                 81.2 ps       86.1 ps       252.5 ps      175.3 ps
-``out_valid``                144.8 ps      94.6 ps       276.7 ps      182.1 ps
-``out_first``, ``out_last``  92.1 ps       117.1 ps      260.9 ps      248.4 ps
-``scan_out`` (shift mode)    2,445.2 ps    69.9 ps       2,570.1 ps    149.5 ps
+``in_data``                  152.7 ps      8.8 ps        318.2 ps      34.8 ps
+``in_valid``                 132.5 ps      9.1 ps        294.1 ps      44.2 ps
+``out_ready``                63.5 ps       17.2 ps       241.3 ps      46.4 ps
+``scan_in`` (shift mode)     2,745.5 ps    6.5 ps        2,856.7 ps    36.5 ps
+``scan_en`` (shift mode)     1,655.7 ps    -1.5 ps       2,320.1 ps    21.0 ps
+``in_ready``                 135.6 ps      102.5 ps      276.0 ps      200.0 ps
+``out_data``                 78.4 ps       72.4 ps       241.8 ps      131.8 ps
+``out_valid``                105.0 ps      119.9 ps      251.7 ps      228.3 ps
+``out_first``, ``out_last``  145.6 ps      105.6 ps      273.2 ps      199.9 ps
+``scan_out`` (shift mode)    2,455.9 ps    72.1 ps       2,580.7 ps    143.0 ps
 ===========================  ============  ============  ============  ============
 
 The same table sets each group against the block's own worst slack from the sign-off, and checks
 that the ``in_data``, ``scan_in`` and ``out_ready`` ends agree within the uncertainty for setup at
-SS and hold at FF. They do, within 8.9 ps of setup and 2.6 ps of hold. Single ports differ more,
+SS and hold at FF. They do, within 13.0 ps of setup and 4.0 ps of hold. Single ports differ more,
 because the block's own timing drives each input through its own port wire rather than at one
 slew, and credits the clock path that an output register shares with the register that the
 budgets count from. The views give the top the more careful figure. The top's own wires to the
 pins and its own clock skew come on top of these margins.
 
-The models also carry setup and hold arcs on ``rst_n`` (hold 194.9 ps at FF), although the block
+The input holds at FF are thinner than in release 1.6 (17.8 ps on ``in_data`` and 16.0 ps on
+``scan_in`` then), because the deeper tree of the longer core clocks the loader's input registers
+later. ``scan_en`` is the tightest: at FF the views leave it 1.5 ps short once the 8 ps hold
+uncertainty is taken off, while the block's own timing, with the ``BUFx4_ASAP7_75t_R`` driver of the budget, reads +8.4 ps.
+A top that drives ``scan_en`` from a register next to the block must give it at least the delay of
+such a driver, or a few ps of wire.
+
+The models also carry setup and hold arcs on ``rst_n`` (hold 193.2 ps at FF), although the block
 treats it as asynchronous: its path to the first synchronizer flop is bounded to 300 ps and has no
 hold check. The model writer has no way to leave a port out, so the arcs stay. The top should time
 ``rst_n`` the same way as the block and ignore them.
@@ -207,7 +215,8 @@ hold check. The model writer has no way to leave a port out, so the arcs stay. T
 Hold margin for flat timing
 ---------------------------
 
-Hold at FF is +13.3 ps at sign-off in both modes, closed to at least +6 ps on purpose. On this kit
+Hold at FF is +6.7 ps at sign-off in both modes, at ``scan_in[7]``, closed to at least +6 ps on
+purpose. On this kit
 flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 block keeps that margin for the top. Flat timing of the top with the block's netlist and SPEF is
 the check that settles it.
@@ -215,8 +224,8 @@ the check that settles it.
 Power
 -----
 
-The supply pins are the block's M9 straps, 17 for ``VDD`` and 17 for ``VSS`` (19 of each before
-release 1.5), 1.6 um wide at a 21.6 um pitch and running north-south over the core. The top grid connects to them from above.
+The supply pins are the block's M9 straps, 19 for ``VDD`` and 19 for ``VSS`` (17 of each in
+releases 1.5 and 1.6), 1.6 um wide at a 21.6 um pitch and running north-south over the core. The top grid connects to them from above.
 Under them lie an M8 mesh (1.6 um at 24 um), M7 straps, an M5 and M6 mesh and the M1 and M2 rails,
 with a grid of M5 straps over each SRAM onto its own M4 rails.
 
@@ -229,15 +238,15 @@ logic's share is the rest.
 Power at TT (mW)               1.1 GHz       1.1 GHz,      1.0 GHz
                                              steady tiles
 =============================  ============  ============  ============
-SRAMs (8)                      49.22         49.34         47.04
-flop clock pins                10.85         12.59         9.87
-flop data                      5.92          7.55          5.39
-clock tree                     7.58          8.41          6.90
-clock gates                    0.61          0.67          0.55
-hold cells                     0.09          0.12          0.08
-other logic                    8.27          10.32         7.53
-total                          82.53         89.00         77.36
-logic's share                  33.31         39.66         30.32
+SRAMs (8)                      49.21         49.32         47.03
+flop clock pins                10.91         12.67         9.93
+flop data                      5.93          7.55          5.40
+clock tree                     7.42          8.25          6.75
+clock gates                    0.62          0.68          0.56
+hold cells                     0.13          0.17          0.12
+other logic                    8.38          10.45         7.63
+total                          82.59         89.10         77.41
+logic's share                  33.38         39.78         30.38
 =============================  ============  ============  ============
 
 The steady tiles are the five tile intervals over which the bench measures the tile rate, with
@@ -245,10 +254,10 @@ loading, computing and unloading all at work. The 1.0 GHz figures come from the 
 bench at 1.0 ns. Leakage is 1.06 mW at TT.
 
 The specification allows a static IR drop of 3% of the supply on each rail. The block's drop, fed
-at its own M9 pins, is 0.98% (6.9 mV of 0.7 V) at the power of the whole workload at 1.1 GHz
-(82.5 mW with the SRAMs counted as above), and 1.17% (8.2 mV) at the power of the steady tiles
-(89.0 mW), which is the one to plan with. Since the drops of the two levels add, that leaves 1.83%
-of the supply (12.8 mV) to the top's grid down to those pins.
+at its own M9 pins, is 1.39% (9.7 mV of 0.7 V) at the power of the whole workload at 1.1 GHz
+(82.6 mW with the SRAMs counted as above), and 1.40% (9.8 mV) at the power of the steady tiles
+(89.1 mW), which is the one to plan with. Since the drops of the two levels add, that leaves 1.60%
+of the supply (11.2 mV) to the top's grid down to those pins.
 
 Modes
 -----
@@ -295,13 +304,13 @@ Layout checks
 -------------
 
 The sign-off's routing, antenna, LVS and grid checks run on the whole die. Its DRC check runs the
-kit's deck on 82 of the die's 407 windows of 10 um in each run, drawn with a weight on signal wires,
+kit's deck on 91 of the die's 451 windows of 10 um in each run, drawn with a weight on signal wires,
 and passes when no window holds a marker beyond the rules that stock blocks also break. On the
-release 1.6 layout the sign-off's own draw and seeds 1 to 15 reached 264 windows, none with a
-marker beyond the stock rules. The 143 windows never drawn lie over the SRAM clusters and the two
-end strips, where few signal wires run, and where the pins, the port buffers and each end strip's
-own M5 pair are. The run record *Hand-off corrections* gives their map. The top's
-full-chip DRC is the first to see those windows in full.
+release 1.7 layout the sign-off's own draw and seeds 1 to 6 reached 241 windows, none with a marker
+beyond the stock rules. The 210 windows never drawn lie mostly over the SRAM clusters and the two
+end strips, where few signal wires run, and where the pins and the port buffers are. The run record
+*Starting utilization and short resets* gives their map. The top's full-chip DRC is the first to
+see those windows in full.
 
 Estimates
 ---------

@@ -6,6 +6,33 @@ from release 1.2 also at 1.1 GHz. A release is a commit whose ``make signoff``, 
 clone, ends in **SIGNOFF PASS** with the release bars, under which nothing may be open, and its
 figures agree with the commit's own ``runs/signoff.csv``.
 
+Release 1.7
+-----------
+
+Release 1.7 restores the specification's starting utilization of 54% and mends two assertions (run
+record *Starting utilization and short resets*). The outline is that of release 1.4 again, 400.14 x
+100.44 um (40,190 um2), in which the netlist fills 53.8% of the core at the floorplan, and the
+floorplan check holds the placed design to 54% within 2 points rather than to a setting of the flow.
+The project's die-area goal of 36,200 um2 went with the short outline. ``compute_held`` and
+``pack_held`` drop an attempt whose window holds an edge at which a reset leaf cleared a flag of
+their chain, so a reset pulse of one or two edges no longer stops the simulation. The RTL is frozen
+at ``28d4929``, whose synthesized netlist is that of release 1.6. The locked testbench runs its
+directed resets at one, three and five edges. The interface specification now states what short
+reset pulses, a stopped clock, ignored bits and a restarted tile's buffer do, when ``out_first`` and
+``out_last`` mean nothing, and the latency of one tile on an idle block.
+
+The recording run record-12 on ``259d43b`` ended in **SIGNOFF PASS** with 28 checks, and every own
+check, report, the final proof, the steady-tile power and IR drop, the 1.0 GHz run and the port
+table passed after it. Setup at SS gained 11 ps (+29.2 ps at 909 ps), and M6 over ``a2`` fell to
+52.5%. The deeper tree of the longer core costs hold: 1,783 hold cells against the project's bar of
+1,500, and the input ends hold by 6.7 ps (``scan_in``) and 8.8 ps (``in_data``) at FF at sign-off,
+against 15.4 and 17.2 ps in release 1.6. The views leave ``scan_en`` 1.5 ps short of the hold
+uncertainty at FF, which the integration notes give to the top.
+
+The short outline of releases 1.5 and 1.6 builds from their release commits, ``2ace097`` and
+``837c901``. Its extra M5 pair for a narrow east end strip stays in the power grid script, which
+places it only for such a strip.
+
 Release 1.6
 -----------
 

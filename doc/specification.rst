@@ -288,28 +288,27 @@ Floorplan
 
 The outline is a strip between the ISP guide path to the north and the ToF front end to the
 south, with the input pins on the west edge, the output pins on the east edge and no signal pins
-on the long edges. It was fixed at RTL freeze and drawn once more for release 1.5, which took out
-the empty end regions. The die and core are settings of the floorplan (``flow/settings.tcl``), so
-a new synthesis or an ECO cannot move an edge. The floorplan script prints the utilization that the
-netlist gives in the fixed core, and the placed-design check fails if the die or the core differs
-from the settings. The die area, 36,177 um2, is under the specification's goal of 40,200 um2 and
-under the project's own goal of 36,200 um2, which the sign-off configuration adds so that a later
-widening fails. The placement figures are those of commit ``24ea7ff`` (run record *Hand-off
-corrections*).
+on the long edges. It was fixed at RTL freeze from the specification's starting utilization of 54%.
+The die and core are settings of the floorplan (``flow/settings.tcl``), so a new synthesis or an
+ECO cannot move an edge. The floorplan script prints the utilization that the netlist gives in the
+fixed core, and the placed-design check fails if the die or the core differs from the settings or
+if the placed design fills the core by more than 2 points above or below 54%. The die area,
+40,190 um2, is under the specification's goal of 40,200 um2. The placement figures are those of
+commit ``259d43b`` (run record *Starting utilization and short resets*).
 
 =========================================  =========================
 Item                                       Value
 =========================================  =========================
-die (fixed)                                360.18 x 100.44 um
-core (fixed)                               355.86 x 96.12 um
-aspect ratio                               3.70
+die (fixed)                                400.14 x 100.44 um
+core (fixed)                               395.82 x 96.12 um
+aspect ratio                               4.12
 synthesized cells                          50,107 (14,767 registers)
-utilization (cells, taps and macros)       59.8% at the floorplan,
-                                           61.2% placed and routed
+utilization (cells, taps and macros)       53.8% at the floorplan,
+                                           54.2% placed, 55.3% routed
 bank channels                              16.0 um each
-end regions                                4.05 um (west), 3.91 um
+end regions                                24.03 um (west), 23.89 um
                                            (east)
-lane region                                150.0 um
+lane region                                149.98 um
 =========================================  =========================
 
 Height
@@ -327,32 +326,26 @@ them.
 Length
 ~~~~~~
 
-Up to release 1.4 the length came from 54% utilization of the frozen netlist, counted as standard
-cells, taps and macros over the core, which gave 395.82 um with 24 um end regions. The routed
-release 1.4 layout showed what those regions held: the 139 west and 76 east port buffers, all
-within 1.3 um (west) and 2.1 um (east) of the core edge, the clock root and 23 hold cells on
-``in_data``, 36 and 28 um2 of cells in 2,100 um2 of rows each. The reset synchronizer had
-already moved into the row band. Since release 1.5 the length is the sum of the regions, each as
-wide as its contents need:
+The length comes from 54% utilization of the frozen netlist, counted as standard cells, taps and
+macros over the core, with every flop counted at the size of the scan flop that replaces it:
 
-* west end 4.05 um: the 2 um halo of ``a0`` and 2 um of rows for the input port buffers,
-* each cluster 98.96 um (four macros, two channels and the gap between the back-to-back macros),
-* lane region 149.98 um, as before,
-* east end 3.91 um, the rest of the 6,590 sites of 0.054 um.
+* cells 9,041.6 um2 and macros 11,235.8 um2 (eight of 1,404.5 um2),
+* (9,041.6 + 11,235.8) / (0.54 x 96.12) = 390.7 um without taps,
+* about 395 um with the taps (one per 25 um in each row and four at the row ends, 0.029 um2 each).
 
-That is 355.86 um, so the die is 360.18 x 100.44 um. The core's aspect of 3.70 stays inside the
-floorplan check's range of 3.5 to 4.5, and the netlist fills 59.8% of the core at the floorplan.
-From west to east the strip is divided as follows.
+The core is 395.82 um (7,330 sites of 0.054 um), the length fixed at the first freeze, which gives
+53.8% at the floorplan. So the die is 400.14 x 100.44 um, and the core's aspect of 4.12 lies inside
+the floorplan check's range of 3.5 to 4.5. From west to east the strip is divided as follows.
 
 =============  ==========  ==================================================================
 Region         Length      Contents (as placed)
 =============  ==========  ==================================================================
-west end       4.05 um     input pins and their buffers
-west cluster   98.96 um    banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader, clock
-                           root, reset synchronizer
+west end       24.03 um    input pins and their buffers, clock root
+west cluster   98.96 um    banks 0 and 1 (``a0 | ch0 | b0 a1 | ch1 | b1``), loader, reset
+                           synchronizer
 lane region    149.98 um   window gather, lanes, normalizers, sequencer, snapshots, packer
 east cluster   98.96 um    banks 2 and 3 (``a2 | ch2 | b2 a3 | ch3 | b3``)
-east end       3.91 um     output pins and their buffers
+east end       23.89 um    output pins and their buffers
 =============  ==========  ==================================================================
 
 A cluster is four macros, two channels and a gap of one site or two between the back-to-back macros
@@ -432,13 +425,11 @@ the power of its view (see *Power*).
 
 The mesh's M5 pairs stand every 5.4 um from 0.3 um inside the core's west edge, and like the M1
 and M2 rails they are cut over each macro and its halo. A row segment beside a macro is therefore
-fed only by an M5 pair above it. The west end strip holds the mesh's first pair. The east end
-strip, 1.9 um of rows beyond the halo of ``b3``, lies between the mesh's last pair over ``b3`` and
-the core edge, so it gets a pair of its own, placed 0.3 um inside the core's east edge. Without it
-the grid generator itself added a pair there, but only up to the row band. The floorplan stage
-checks every one of the 2,270 row segments for an M5 strap of each supply within its length and
-fails if one has none. The die now carries 17 VDD and 17 VSS straps on M9, 1.6 um wide every
-21.6 um, where release 1.4 had 19 of each.
+fed only by an M5 pair above it. Each end strip, 22 um of rows beyond the halo, holds four pairs
+of the mesh. An end strip narrower than the mesh pitch could fall between two pairs, and the grid
+script then places a pair of its own 0.3 um inside the core's east edge. The floorplan stage checks
+every one of the 2,270 row segments for an M5 strap of each supply within its length and fails if
+one has none. The die carries 19 VDD and 19 VSS straps on M9, 1.6 um wide every 21.6 um.
 
 Clock tree and scan
 -------------------
@@ -475,24 +466,23 @@ delays them by one buffer (26 ps at FF for the 16 registers behind ``a3`` in rel
 the run record of each release gives them. They rest on the typical-only SRAM view and are
 estimates.
 
-The short end regions of release 1.5 bring the loader's input registers about 20 um nearer the
-west pins, so ``in_data`` loses wire delay and hold. In the first trial of the new outline the hold
-repair behind the tree put 61 cells on ``in_data`` where release 1.4 needed 56, and the ECO 30 more
-where it had needed 1. After the tree is built and the port budgets are read, each leaf that clocks
-registers taking ``in_data`` or ``in_valid`` is tried once: those registers move to a buffer of
-their own fed from a tree net within 40 um, and the move stays only if their worst hold at FF on
-placement wires gains at least 2 ps, their clock stays within 30 ps of the mean arrival (the
-sign-off allows 45 ps), and the paths they launch keep their setup and hold. In release 1.5 five
-of the sixteen leaves moved, 45 registers, between 4.1 ps early and 8.6 ps late against the mean.
-The other leaves have no tree net near them that arrives earlier by more than a buffer adds, so
-their registers keep their leaf and get hold cells as before.
+The input delay counts from the mean clock arrival, so a leaf that reaches the loader's input
+registers later than the mean would need hold cells on every ``in_data`` bit at FF. After the tree
+is built and the port budgets are read, each leaf that clocks registers taking ``in_data`` or
+``in_valid`` is tried once: those registers move to a buffer of their own fed from a tree net
+within 40 um, and the move stays only if their worst hold at FF on placement wires gains at least
+2 ps, their clock stays within 30 ps of the mean arrival (the sign-off allows 45 ps), and the paths
+they launch keep their setup and hold. In release 1.7 twelve of the nineteen leaves moved, 201
+registers, between 16.0 ps early and 8.7 ps late against the mean. The other leaves have no tree
+net near them that arrives earlier by more than a buffer adds, so their registers keep their leaf
+and get hold cells as before.
 
 Scan replaces every flop but the two reset synchronizer flops. After global placement the flops
 are dealt into eight horizontal bands of equal count, and each band is chained west to east from
 its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east. Each chain holds 1,845 or
 1,846 flops. Once the tree stands, each chain is ordered again with the same flops and ends: the
 clock leaves of its flops west to east, and the flops of one leaf together. Neighbours then share a
-leaf, whose clock reaches them within a few ps, and only the 617 links between leaves see the skew
+leaf, whose clock reaches them within a few ps, and only the 1,490 links between leaves see the skew
 of the tree. Ordered by position alone, 3,043 scan links had less than 19 ps of hold at FF before
 repair, and 390 after ordering by leaf. Clock gates take ``scan_en`` on their test enable, so gated
 registers shift.
@@ -627,7 +617,10 @@ and gate-level simulation on it. Releases 1.0 to 1.3 are built from that RTL. Th
 measurement of release 1.3 was the reason for one change after it, the load enables of release 1.4,
 reviewed as DR-20 to DR-23 in the design review (commit ``a14ea4b``). Its first recording run
 found one reset leaf of the tile buffers over the fanout limit, so the flags that time the new
-enables got a leaf of their own (commit ``e7bfc65``). The RTL is frozen again at ``e7bfc65``, which
-passed the bench with its assertions, the reset and latency checks, coverage and seven mutant draws. A later change to ``rtl/`` needs a reason from a report, a review
+enables got a leaf of their own (commit ``e7bfc65``). Release 1.7 changes only two assertions of
+the tile buffers, whose windows reached back across a reset shorter than themselves (DR-38, commit
+``28d4929``). The synthesized netlist is the same byte for byte. The RTL is frozen at ``28d4929``,
+which passed the bench with its assertions, the reset and latency checks, coverage and the mutant
+draw of the sign-off. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and goes through the same review as the plan. Coverage runs in CI from
 the freeze on.

@@ -15,7 +15,9 @@ of release 1.5 ran in copies of the working tree over the commit given, area-2 t
 with placement code that was not kept, and area-6 without commit 7999969, as did the trials of
 release 1.6: hand-2 without the lane units' move of 05704ed, and hand-3 with that move for the
 packer alone. Record-10 passed sign-off, but an own report stopped on cells that drove nothing,
-which commit 24ea7ff removes. In the area and hand trials, WNS "met" means that
+which commit 24ea7ff removes. Rebuild-5 is release 1.6 built again through the final stage on a new machine, and util-1 is the
+first layout of the restored outline, on the flow of the commit given, with the sign-off's timing,
+clock and electrical checks. In the area and hand trials and in these two, WNS "met" means that
 the flow's own timing found no setup miss at 909 ps, and overflow counts the gcell edges that the
 flow's global route left over their adjusted capacity (its congestion report), not over the real
 track capacity as in the other rows. Area is the standard-cell area without
@@ -109,9 +111,13 @@ hand-5          24ea7ff  ECO, routed, 909        met       0       +14.2     66 
 record-11       24ea7ff  sign-off, PASS          +18.2     0       +13.3     0         0      9,536   Hand-off corrections
 release-8       837c901  release, PASS           +18.2     0       +13.3     0         0      9,536   Hand-off corrections
 draws-7         24ea7ff  DRC draws               -         -       -         -         0      -       Hand-off corrections
+rebuild-5       cfa4ef2  ECO, routed, 909        met       0       +14.2     66        0      9,536   Starting utilization and short resets
+util-1          2c819f0  sign-off timing, 909    +29.2     0       +6.7      36        0      9,632   Starting utilization and short resets
+record-12       259d43b  sign-off, PASS          +29.2     0       +6.7      0         0      9,632   Starting utilization and short resets
+draws-8         259d43b  DRC draws               -         -       -         -         0      -       Starting utilization and short resets
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 
 The pictures in ``images/`` are written by ``make final`` and ``make route`` (``flow/unit_image.tcl``,
 ``flow/layout_image.tcl`` and ``flow/congestion_image.tcl``) and were copied here from the build of
 the run that the README names. The unit picture, the routed layout and the M6 congestion maps come
-from record-11; the congestion maps are the estimate of a route that stops after five rounds.
+from record-12; the congestion maps are the estimate of a route that stops after five rounds.
