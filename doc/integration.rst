@@ -306,8 +306,8 @@ Layout checks
 The sign-off's routing, antenna, LVS and grid checks run on the whole die. Its DRC check runs the
 kit's deck on 91 of the die's 451 windows of 10 um in each run, drawn with a weight on signal wires,
 and passes when no window holds a marker beyond the rules that stock blocks also break. On the
-release 1.7 layout the sign-off's own draw and seeds 1 to 6 reached 241 windows, none with a marker
-beyond the stock rules. The 210 windows never drawn lie mostly over the SRAM clusters and the two
+release 1.7 layout the sign-off's own draw and seeds 1 to 12 reached 290 windows, none with a marker
+beyond the stock rules. The 161 windows never drawn lie mostly over the SRAM clusters and the two
 end strips, where few signal wires run, and where the pins and the port buffers are. The run record
 *Starting utilization and short resets* gives their map. The top's full-chip DRC is the first to
 see those windows in full.

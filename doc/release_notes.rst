@@ -29,6 +29,12 @@ table passed after it. Setup at SS gained 11 ps (+29.2 ps at 909 ps), and M6 ove
 against 15.4 and 17.2 ps in release 1.6. The views leave ``scan_en`` 1.5 ps short of the hold
 uncertainty at FF, which the integration notes give to the top.
 
+Release 1.7 is commit ``0de3ddd``, which adds the recorded figures and documents to ``259d43b``.
+Its release run, release-9, ended in **SIGNOFF PASS** with 29 checks, the record compared, and every
+own check and report passed after it. Its figures and layout equal record-12's, and so do its views
+but for the time stamps in the GDS and the SPEF. To rebuild it, check out ``0de3ddd`` in a clean
+clone and run ``make signoff``.
+
 The short outline of releases 1.5 and 1.6 builds from their release commits, ``2ace097`` and
 ``837c901``. Its extra M5 pair for a narrow east end strip stays in the power grid script, which
 places it only for such a strip.

@@ -178,7 +178,7 @@ DRC coverage
 
 The die is now 41 by 11 windows of 10 um, 451 in all, and the sign-off's drc check draws 91 of them
 a run. The layout changed, so the draws began again: the sign-off's own draw in record-12 and seeds
-1 to 6, each with its own output folder and beside the other work, on a copy of the working tree
+1 to 12, each with its own output folder and beside the other work, on a copy of the working tree
 whose final DEF equals record-12's, tallied by ``scripts/drc_windows.py`` (draws-8):
 
 ::
@@ -190,28 +190,50 @@ whose final DEF equals record-12's, tallied by ``scripts/drc_windows.py`` (draws
     drc17_seed4: 91 windows, 15 new, 211 of 451 so far, 0 markers beyond the stock rules, 51571 stock markers
     drc17_seed5: 91 windows, 20 new, 231 of 451 so far, 0 markers beyond the stock rules, 49820 stock markers
     drc17_seed6: 91 windows, 10 new, 241 of 451 so far, 0 markers beyond the stock rules, 49758 stock markers
+    drc17_seed7: 91 windows, 12 new, 253 of 451 so far, 0 markers beyond the stock rules, 50855 stock markers
+    drc17_seed8: 91 windows, 8 new, 261 of 451 so far, 0 markers beyond the stock rules, 51087 stock markers
+    drc17_seed9: 91 windows, 8 new, 269 of 451 so far, 0 markers beyond the stock rules, 50708 stock markers
+    drc17_seed10: 91 windows, 9 new, 278 of 451 so far, 0 markers beyond the stock rules, 50286 stock markers
+    drc17_seed11: 91 windows, 4 new, 282 of 451 so far, 0 markers beyond the stock rules, 51327 stock markers
+    drc17_seed12: 91 windows, 8 new, 290 of 451 so far, 0 markers beyond the stock rules, 49472 stock markers
 
-No window held a marker beyond the rules that stock blocks break too. Together the seven draws
-checked 241 of 451 windows (53.4%), marked ``#`` below, north up and west to the left:
+No window held a marker beyond the rules that stock blocks break too. Together the 13 draws
+checked 290 of 451 windows (64.3%), marked ``#`` below, north up and west to the left:
 
 ::
 
-    ...##....#........###....###..##......#..
-    ....####.###.###################.###.#..#
-    .....#.#..##.################.#.#....#.#.
-    .....#....#..###.#####.#####..##.........
-    ....##...##.################.......##...#
-    .....#....##.###############.###...#..#..
-    .....#....##.###.###########.#.#.........
-    .#..#.#...##################..#....#...#.
-    .....##.##..################..#...#...#..
-    .##.##....##.##########.####..##...#.....
-    ....##....##.###########.######....#.....
+    ...##....#......#####....###..##....###..
+    ##.#########.#######################.#..#
+    #....#.#.######################.#..###.##
+    #...##..#.##.###############..##...##....
+    ....##...##.################..##...##...#
+    #....#...###.###############.####..##.#..
+    .....##.#.##.###.###########.###..#......
+    .##.#.#..###################..#....#...#.
+    .....##.###.################..##..#...#..
+    .######..###.###################..##.....
+    ....##...###.###################...##....
 
-The 210 windows never drawn lie over the SRAM clusters and the two end strips, now 24 um wide with
-little wire in them. They hold 19.2% of the signal wire (100,429 of 524,422 um), and 177 of them
-under 1,000 um each. DRC over the whole die stays open, and the integration notes leave those
-windows to the top's full-chip run.
+The draws brought fewer new windows each time, from 51 in the first seed to 4 to 9 in the last
+ones. The 161 windows never drawn lie mostly over the SRAM clusters and the two end strips, now
+24 um wide with little wire in them. They hold 11.3% of the signal wire (59,427 of 524,422 um), and
+147 of them under 1,000 um each. DRC over the whole die stays open, and the integration notes leave
+those windows to the top's full-chip run.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of ``0de3ddd``, which adds the recorded figures and documents
+to ``259d43b``, with only the system's path and an empty home (release-9):
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS softshell_dce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check, report, the port table, the final proof (23.9 s), the steady-tile power and IR
+drop and the 1.0 GHz run passed after it. Its layout DEF equals record-12's, and its views equal
+record-12's but for the time stamps in the GDS and the SPEF header.
 
 Continuous integration
 ----------------------

@@ -114,6 +114,7 @@ draws-7         24ea7ff  DRC draws               -         -       -         -  
 rebuild-5       cfa4ef2  ECO, routed, 909        met       0       +14.2     66        0      9,536   Starting utilization and short resets
 util-1          2c819f0  sign-off timing, 909    +29.2     0       +6.7      36        0      9,632   Starting utilization and short resets
 record-12       259d43b  sign-off, PASS          +29.2     0       +6.7      0         0      9,632   Starting utilization and short resets
+release-9       0de3ddd  release, PASS           +29.2     0       +6.7      0         0      9,632   Starting utilization and short resets
 draws-8         259d43b  DRC draws               -         -       -         -         0      -       Starting utilization and short resets
 ==============  =======  ======================  ========  ======  ========  ========  =====  ======  =================================
 

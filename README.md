@@ -24,7 +24,9 @@ release 1.6, but the locked bench's directed resets now last one, three and five
 
 Figures of release 1.7 come from record-12, `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit `259d43b` (**SIGNOFF PASS**, run record *Starting utilization and short
-resets*), and those of release 1.6 from record-11 on `24ea7ff`. Every figure through the SRAMs'
+resets*), and those of release 1.6 from record-11 on `24ea7ff`. Release 1.7 is commit `0de3ddd`,
+whose `make signoff` on a clean checkout ended in **SIGNOFF PASS** with the release bars and equal
+figures (release-9). Every figure through the SRAMs'
 typical-only view is an estimate, such as the SRAM clock arrivals, the power (each SRAM at its view's
 power plus 3 mW assumed) and the IR drop. DRC has run on part of the die only (below). The
 [release notes](doc/release_notes.rst) hold the history of every release and name each release
@@ -49,7 +51,7 @@ commit.
 | Outline | a strip of about 4:1, starting utilization 54%, die at most 40,200 um2 | 400.14 x 100.44 um (40,190 um2), aspect 4.12, 53.8% at the floorplan | 360.18 x 100.44 um (36,176 um2), aspect 3.70, 59.8% at the floorplan, missed |
 | Pins | input stream west, output stream east, none on the long edges | as specified, the outputs at the height of the row band | as specified, the outputs at the height of the row band |
 | Layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 |
-| DRC, LVS | clean | 0 markers beyond the stock rules in 7 draws, 241 of 451 windows drawn (210 never drawn, over the SRAM clusters and the end strips); LVS clean | 0 markers beyond the stock rules in 16 draws, 264 of 407 windows drawn; LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock rules in 13 draws, 290 of 451 windows drawn (161 never drawn, mostly over the SRAM clusters and the end strips); LVS clean | 0 markers beyond the stock rules in 16 draws, 264 of 407 windows drawn; LVS clean |
 
 The project adds bars of its own: placed and hold cells since release 1.1, the logic's power since
 release 1.3, and routed M6 since release 1.5. The die-area bar of 36,200 um2 that releases 1.5 and
